@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reading it against the
+requirements and recomputing its budgets from the kit's views. A second set of
+cases came from a later reading of the plan. Each finding below was fixed in
+the plan or in :doc:`specification`, and names the test or run that covers
+it. Bench runs are named by their plusargs (for example ``+test=gaps``) and
+are listed in :doc:`verification`. Model tests live in ``tests/model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Reports carried only the 8-bit set index, so a tag rebuilt from
+       ``fmt_tag`` while a rewrite of an earlier set is written loses bits
+       15:8. Set 0x02F8 completing during the rewrite of 0x02F6 was requested
+       as 0x01F8.
+     - high
+     - The boundary FIFO keeps the full tag, every report carries it, and the
+       request takes the completing report's tag.
+     - bench ``+test=tags``
+   * - R2
+     - The rewrite output had no setup margin under OCV with a 3.6 ns tree.
+     - high
+     - Tree planned at 3.3 ns, output registers at most 3.70 ns of insertion
+       counted with the port driver.
+     - ``rw_req_*`` setup slack in ``func_full`` at the slow corner, after the
+       tree and after routing (run records)
+   * - R3
+     - With the verify side advancing only on ``det_valid``, a 40-cycle PHY gap
+       left the track 40 bits behind and it reported dropout for the rest of
+       the wrap.
+     - high
+     - Every cycle is a bit position. A low ``det_valid`` advances the position
+       and marks the bit not usable.
+     - bench ``+test=gaps``, ``tests/model``
+   * - R4
+     - A registered ``rw_req_ready`` dropped or duplicated requests.
+     - high
+     - A request moves at an edge where valid and ready are both high at the
+       ports, and the output stage uses ready unregistered.
+     - bench ``+test=ready``
+   * - R5
+     - A short ``hresetn`` left a stale acknowledge that completed the next
+       read with the old register's data.
+     - high
+     - Each bridge side leaves reset in its waiting state, and the AHB side
+       drains for 32 ``hclk`` cycles before its first request.
+     - bench ``+test=ahb_reset``
+   * - R6
+     - The clock-tree budget did not fit the distances with the stock buffer
+       spacing (4.3 to 4.5 ns of insertion).
+     - high
+     - Scripted trunks on Metal5 and TopMetal1 with large buffers every 600 to
+       1,000 um, a spine per partition, a budget of 3.2 ns.
+     - insertion and skew table per mode from the routed database (open)
+   * - R7
+     - The TopMetal1 grid never reached the SRAM supply pins, which are upright
+       Metal4 stripes under an obstruction.
+     - high
+     - Horizontal Metal5 straps over each SRAM in a macro grid, joined to its
+       Metal4 pins and to TopMetal1, with ``VDDARRAY!`` on VDD.
+     - CI flow check for unconnected supplies, grid check at both levels
+   * - R8
+     - Port B reads followed the verify count rather than the window, so after
+       32 forward moves every offset scored at chance.
+     - medium
+     - Reads follow the window front (positions plus net moves), with two
+       words of look-ahead.
+     - bench ``+test=drift``, ``tests/model``
+   * - R9
+     - Restarting the scores after a move made about a quarter of them wrap to
+       127.
+     - medium
+     - Scores shift with the window, and only the new edge offset starts from
+       zero with its leaving updates masked.
+     - RTL assertion that no score exceeds 64, in every bench run;
+       ``tests/model``
+   * - R10
+     - At the ends of the delay range a move reached overwritten words or the
+       word being written.
+     - medium
+     - Delay bounds that include the look-ahead, half the offsets and a drift
+       allowance of 256 bits, and a move past them loses lock.
+     - bench ``+test=drift``, ``tests/model``
+   * - R11
+     - The partition was too narrow for its halos.
+     - medium
+     - Halos of 20 um on the pin edge and 10 um elsewhere, and width and height
+       derived from the SRAM, its halos, the strip and the cell area.
+     - floorplan check in CI
+   * - R12
+     - Input hold padding was short, 1.2 ns planned against about 1.8 ns
+       needed at the fast corner.
+     - medium
+     - About 500 delay cells planned beside the input registers, with room kept
+       for them.
+     - hold slack on ``det_*``, ``fmt_*`` and ``rw_req_ready`` after routing
+       (open)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The last set of a wrap had no recorded end, so it was never classified,
+       and the last partial word was never written.
+     - high
+     - The packer writes the partial word and pushes an end entry when
+       ``fmt_valid`` falls. The verify side runs until it reaches that entry.
+     - bench ``+test=edges``, ``tests/model``
+   * - S2
+     - A channel reset between two ``hclk`` edges left the AHB side waiting
+       for an acknowledge forever, and a short ``hresetn`` let an old
+       acknowledge complete a new access.
+     - high
+     - An AHB-domain flag set asynchronously by ``chan_rst_n`` abandons the
+       waiting access with an error. After ``hresetn`` the AHB side drains for
+       32 ``hclk`` cycles before its first request.
+     - bench ``+test=chan_reset``, ``+test=ahb_reset``
+   * - S3
+     - Leaving-bit masking counted in valid bits, so a PHY gap after a move
+       left a wrong offset with a score of about 31 and caused a false lock.
+     - high
+     - The mask lasts exactly 64 positions, valid or not.
+     - bench ``+test=edges``, ``tests/model``
+   * - S4
+     - A jump of the compare position at acquisition could skip a set boundary
+       or cross it twice, which broke the mapper's in-order completion.
+     - high
+     - Each track keeps a pointer to its next boundary and reports every set
+       exactly once when its compare position reaches or passes the end.
+     - bench ``+test=edges``, ``tests/model``
+   * - S5
+     - A codeword that was locked only at its end was reported clean although
+       its first bits were never compared.
+     - medium
+     - Any bit processed while unlocked makes the codeword dropout, the first
+       set of a wrap included.
+     - bench ``+test=edges``, ``tests/model``
+   * - S6
+     - Each one-bit drift step added about 16 false errors to a clean
+       codeword.
+     - medium
+     - Errors are counted along three alignments that may step into each other
+       at a cost of 4, and the codeword is classified on the lowest count.
+     - bench ``+test=drift``, ``tests/model``
