@@ -91,7 +91,8 @@ First review
        word being written.
      - medium
      - Delay bounds that include the look-ahead, half the offsets and a drift
-       allowance of 256 bits, and a move past them loses lock.
+       allowance of 256 bits. A move past them is not made, and lock is lost
+       once the alignment leaves the window.
      - bench ``+test=drift``, ``tests/model``
    * - R11
      - The partition was too narrow for its halos.
@@ -163,3 +164,48 @@ Second review
      - Errors are counted along three alignments that may step into each other
        at a cost of 4, and the codeword is classified on the lowest count.
      - bench ``+test=drift``, ``tests/model``
+
+Findings of the reference model
+-------------------------------
+
+Runs of the Python reference model against the first version of the
+specification found four more faults. They were fixed in the specification
+before the RTL was reviewed against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Rule 2 compared the locked offset alone. After a one-bit drift step it
+       fired after about 48 positions while the follow needed about 36, so 3
+       of 2,400 drift steps lost lock.
+     - medium
+     - Rule 2 and rule 3 take the best of the locked offset and its two
+       neighbours, and rule 4 compares the neighbours directly rather than
+       through the best offset.
+     - bench ``+test=drift``, ``tests/model``
+   * - M2
+     - At a window bound, rule 5 lost lock, rule 1 locked again, and the loop
+       counted a loss about every 10 positions (105 losses in one run).
+     - medium
+     - A move past a bound is not made. The track follows within the window
+       and loses lock once, when the alignment leaves it.
+     - bench ``+test=drift``, ``tests/model``
+   * - M3
+     - A forward jump of the compare position at lock or loss skipped up to 15
+       bits of a set, which could still be reported clean.
+     - medium
+     - A set closed or opened by a jump is reported dropout.
+     - bench ``+test=edges``, ``tests/model``
+   * - M4
+     - Offsets below the nominal one compared positions from before the wrap,
+       whose buffer contents are stale.
+     - low
+     - A track becomes active only once its lowest offset reaches position 0.
+     - ``tests/model``

@@ -86,7 +86,8 @@ the window moves made so far. At the start of a wrap *q* is set to -*D* at the
 moment that position 0 is at the ``fmt_`` port, and it then advances by one in
 every cycle, valid or not. A window move adds one to or subtracts one from *q*
 (the net number of moves is *m*). A track is active from the cycle in which
-*q* - *m* reaches 0 until it has reported the last set of the wrap.
+*q* - *m* - *H* reaches 0 (*H* is defined below), so that no offset compares a
+position from before the wrap, until it has reported the last set of the wrap.
 
 A verify bit is usable when ``det_valid`` is high, ``det_dropout`` is low and
 the track is active. A low ``det_valid`` marks a position with no detected bit.
@@ -122,33 +123,52 @@ Best-offset search
 ~~~~~~~~~~~~~~~~~~
 
 A pipelined comparator tree finds the offset *B* with the highest score
-*S*\ :sub:`B` (the lowest index wins a tie), together with the score
-*S*\ :sub:`L` of the locked offset and *U*, all taken from the same position.
-The result of the scores after position *n* is acted on at position *n*\ +4
-(the search latency). The search is not on the rewrite path.
+*S*\ :sub:`B` (the lowest index wins a tie), together with the scores
+*S*\ :sub:`L-1`, *S*\ :sub:`L` and *S*\ :sub:`L+1` of the locked offset and
+its neighbours and *U*, all taken from the same position. A neighbour outside
+the window scores 0. The result of the scores after position *n* is acted on at
+position *n*\ +4 (the search latency). The search is not on the rewrite path.
+
+Within one position *n* the events happen in this order:
+
+#. The lock tracker acts on the search result of position *n*-4. A move
+   shifts the scores and changes *m*.
+#. *q*\ (*n*) is formed, bit *n* is compared at every offset and the scores
+   and *U* are updated.
+#. The detector processes bit *n* at the compare position *x*\ (*n*) with the
+   locked offset *L*\ (*n*) that the first step left.
 
 Lock tracker
 ~~~~~~~~~~~~
 
-The lock tracker acts once per position on the newest search result. After any
-lock, follow or move it makes no decision for 4 positions, because the search
-results in flight still use the old offsets. Otherwise the first rule that
-applies is taken:
+The lock tracker acts once per position on the search result of four
+positions before. After any lock, loss, follow or move it makes no decision for
+the next 4 positions, because the search results in flight still use the old
+offsets. Otherwise the first rule that applies is taken. *S*\ :sub:`N` is the
+higher of *S*\ :sub:`L-1` and *S*\ :sub:`L+1`, and *S*\ :sub:`A` the highest
+of *S*\ :sub:`L-1`, *S*\ :sub:`L` and *S*\ :sub:`L+1`.
 
 #. Unlocked, active and *S*\ :sub:`B` >= ``LOCK_TH``: the track locks at
    *L* = *B*.
-#. Locked and *U* - *S*\ :sub:`L` > ``LOSS_TH`` (too many disagreements in the
-   window): lock is lost.
+#. Locked and *U* - *S*\ :sub:`A` > ``LOSS_TH`` (too many disagreements in the
+   window at the locked alignment and both neighbours): lock is lost.
 #. Locked, *B* is not *L* or a neighbour of *L*, *S*\ :sub:`B` >= ``LOCK_TH``
-   and *S*\ :sub:`B` >= *S*\ :sub:`L` + ``FOLLOW_TH``: lock is lost, and the
+   and *S*\ :sub:`B` >= *S*\ :sub:`A` + ``FOLLOW_TH``: lock is lost, and the
    track locks again by rule 1 once the settling positions have passed.
-#. Locked, *B* = *L* ± 1 and *S*\ :sub:`B` >= *S*\ :sub:`L` + ``FOLLOW_TH``: the
-   track follows to *L* = *B*.
+#. Locked and *S*\ :sub:`N` >= *S*\ :sub:`L` + ``FOLLOW_TH``: the track
+   follows to that neighbour (*L*\ +1 if both qualify with equal scores).
 #. Locked, *L* differs from *H*, and no move was made in the last 64
-   positions: the window moves by one toward *L* (a move of +1 when *L* > *H*),
-   and *L* changes by one the other way, so the locked alignment stays where it
-   is. If the move would take the effective delay *D* - *m* outside the window
-   bounds, lock is lost instead.
+   positions (a move at position *n* allows the next one at *n*\ +64): the
+   window moves by one toward *L* (a move of +1 when *L* > *H*), and *L*
+   changes by one the other way, so the locked alignment stays where it is.
+   A move that would take the effective delay *D* - *m* outside the window
+   bounds is not made.
+
+Rule 2 looks at the neighbours too, so that a drift step, during which the
+locked offset loses agreement while its neighbour gains it, is followed by rule
+4 and never loses lock. At a window bound the window stops moving. The track
+still follows within the window, and loses lock by rule 2 once its alignment
+has left the window, so a drift past the bound is counted as one loss.
 
 A track that loses lock gives a one-cycle ``lock_lost`` pulse, which is
 counted. The net move count *m* is kept when lock is lost and cleared at the
@@ -197,8 +217,9 @@ positions short of the oldest word still in the buffer.
 
 A ``DELAY`` write outside [*D*\ :sub:`min`, *D*\ :sub:`max`] is clamped to the
 range. Any drift of up to *M* bits in either direction from the programmed
-delay is then followed. A move that would take *e* past a bound loses lock
-instead (rule 5).
+delay is then followed. A move that would take *e* past a bound is not made
+(rule 5), so the window never reads a word that is not written yet or already
+overwritten.
 
 Read control
 ~~~~~~~~~~~~
@@ -232,16 +253,22 @@ position, in this order:
 Passing an entry opens the set that starts there, or, for an end entry, ends
 the wrap for this track. Closing a set gives its report. A set is therefore
 reported exactly once, when the compare position reaches or passes its end. A
-backward jump of the compare position never reports a set again, and a forward
-jump that skips the last bits of a set reports it without them.
+backward jump of the compare position never reports a set again. A set that is
+closed in step 1 is reported dropout, because its last bits were skipped, and
+the set opened in step 1 starts with its unlocked flag set, because its first
+bits were skipped. An entry that the write side has not pushed yet is never
+passed.
 
 Each codeword is accumulated as follows.
 
 * A bit processed while the track is unlocked sets the unlocked flag of the
   codeword.
-* A bit that is not usable adds one to the flagged count *F*.
+* A bit that is not usable adds one to the flagged count *F*, which
+  saturates at 1,023.
 * A usable bit while locked is compared with the written bits at *x* - 1, *x*
   and *x* + 1, giving errors *e*\ :sub:`-1`, *e*\ :sub:`0` and *e*\ :sub:`+1`.
+  A position at or past the end of the wrap is not defined in the buffer and
+  never counts as an error.
 
 Three error counts *E*\ :sub:`-1`, *E*\ :sub:`0` and *E*\ :sub:`+1` follow the
 three alignments. Each may continue from its neighbour's count at a step cost
