@@ -533,7 +533,11 @@ pipelined to the four partitions through equal stages, so every track leaves
 reset in the same cycle. The partition's ``rst_n`` is synchronous to its clock.
 The rate mux takes ``chan_rst_n`` through synchronizers on its own clocks and
 runs ``clk_full`` to ``clk_chan`` while it is in reset, so the synchronous
-resets inside the partitions see clock edges. In scan shift, ``scan_mode``
+resets inside the partitions see clock edges. Both source clocks must
+therefore run while ``chan_rst_n`` is low. A switch from ``clk_slow`` back to
+``clk_full`` at a reset takes at most 73 ns, during which ``clk_chan`` may
+pause, and the channel domain stays in reset until it has seen its own
+clock edges after ``chan_rst_n`` is released. In scan shift, ``scan_mode``
 holds every reset inactive.
 
 .. list-table::
