@@ -166,9 +166,12 @@ AHB-Lite slave
 --------------
 
 The slave decodes ``ahb_haddr[11:0]`` and ignores the higher address bits,
-``ahb_hprot``, ``ahb_hburst`` and ``ahb_hmastlock``. Only word accesses
-(``ahb_hsize`` = 2) to an address in the map below are supported. Any other
-access ends with a two-cycle error response and has no effect. Registers of the
+``ahb_hprot``, ``ahb_hburst`` and ``ahb_hmastlock``. Only aligned word
+accesses (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) to an address in the map
+below are supported. Any other access ends with a two-cycle error response and
+has no effect. The slave takes transfers whose address phase is at the third
+rising ``hclk`` edge after ``hresetn`` rises or later. Earlier address phases
+are ignored with an OKAY response, a read returning zero. Registers of the
 AHB domain answer with no wait state. Registers of the channel domain are
 reached through a four-phase request and acknowledge bridge and answer with
 wait states, typically 6 to 12 ``hclk`` cycles.
@@ -212,8 +215,9 @@ Register map
      - RO, W1C
      - 0
      - [15:0] ``locked`` per track (RO); [16] ``overflow`` (W1C);
-       [17] ``wrap_busy`` (RO); [18] ``rate_active_slow`` (RO, the mux runs on
-       ``clk_slow``)
+       [17] ``wrap_busy`` (RO: a wrap is being written, a track has not
+       reported its last set, or the mapper holds a report);
+       [18] ``rate_active_slow`` (RO, the mux runs on ``clk_slow``)
    * - 0x108
      - ``LOCK``
      - channel
@@ -265,8 +269,12 @@ Register map
      - 0
      - [15:0] saturating
 
-Unused bits read as zero and ignore writes. The clamp bounds of ``DELAY``
-follow ``OFFSETS`` as given in :doc:`specification`.
+Unused bits read as zero and ignore writes. The clamp of ``DELAY`` applies
+to the written field [13:0] (a write of 0x4000 gives 416), and its bounds
+follow ``OFFSETS`` as given in :doc:`specification`. ``BRIDGE.chan_in_reset``
+clears once the channel domain has left reset and its side of the bridge has
+seen the request low. A sticky bit (``STATUS.overflow``, ``BRIDGE.error``)
+stays set when its event falls in the cycle of the write that clears it.
 
 Where requests meet
 -------------------
@@ -290,14 +298,17 @@ Where requests meet
      - Cannot happen. The last track to report set *s* has not reported set
        *s*\ +1 yet.
    * - A request when the rewrite queue is full
-     - The request is dropped, ``STATUS.overflow`` is set and
+     - The queue holds 256 requests behind the output register, so 257 can be
+       outstanding. A further request is dropped, ``STATUS.overflow`` is set and
        ``OVERFLOW_COUNT`` counts it. Requests already queued are kept in order.
    * - ``rw_req_ready`` low while a request is presented
      - The request is held unchanged until an edge with ``rw_req_ready`` high.
    * - AHB access to a channel register while the channel domain is in reset
      - Two-cycle error response, ``BRIDGE.error`` set, no register changes. An
-       access already waiting for the bridge when the channel reset arrives
-       ends the same way.
+       access that is waiting for its acknowledge when the channel reset
+       arrives ends with an error too. An access whose acknowledge was raised
+       before the reset completes with OKAY, a read with the data read before
+       the reset, and a write done this way is then cleared by the reset.
    * - AHB access in the first 32 ``hclk`` cycles after ``hresetn``
      - AHB-domain registers answer at once. A channel-register access waits
        until the drain time has passed, then proceeds.

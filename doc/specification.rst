@@ -339,7 +339,8 @@ mask gives no request.
 Rewrite queue
 -------------
 
-Requests enter a queue of 256 entries in a two-port 256x32 SRAM
+Requests enter a queue of 256 entries, behind the output register, in a
+two-port 256x32 SRAM
 (``RM_IHPSG13_2P_256x32_c2_bm_bist``), holding {tag, mask}, with a bypass when
 the queue is empty. Requests leave in the order in which their sets completed.
 The output register holds ``rw_req_valid``, ``rw_req_tag`` and
@@ -549,21 +550,25 @@ holds every reset inactive.
    * - ``chan_rst_n``
      - 8.68 ns
      - every channel register and counter, the rate select (full rate), the
-       wrap state of every track, the mapper, the status table's use (entries
-       are cleared as sets complete), the rewrite queue and the output
-       register
+       wrap state of every track, the mapper, the rewrite queue and the output
+       register. The SRAMs keep their contents. A stale status-table entry
+       never reaches a request, because every enabled track writes its own
+       bits of an entry before the set can complete.
    * - ``hresetn``
      - 10 ns
      - the AHB slave and the AHB side of the register bridge
 
 Both resets are taken asynchronously by their first stages, so a pulse of the
 minimum length is never missed, and each is held internally until its
-synchronizer and pipeline have released it (5 ``clk_chan`` cycles for the
-channel domain, 2 ``hclk`` cycles for the AHB domain).
+synchronizer and pipeline have released it. The partitions' ``rst_n`` rises
+after the fourth ``clk_chan`` edge after ``chan_rst_n`` rises, and the fifth
+edge is the first at which the channel domain, including its ports, takes
+data. The AHB slave takes an address phase at the third ``hclk`` edge after
+``hresetn`` rises or later.
 
 A reset of the AHB domain alone leaves the channel running with its last
-configuration. The AHB side then waits 32 ``hclk`` cycles before it raises its
-first bridge request, so that an acknowledge of a request cut short by the
+configuration. The AHB side then waits 32 ``hclk`` cycles, counted from the
+release of its reset synchronizer, before it raises its first bridge request, so that an acknowledge of a request cut short by the
 reset has drained. A channel-register access in that time gets wait states. A
 channel-register write that was open when ``hresetn`` was asserted may or may
 not have been done.
