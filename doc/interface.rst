@@ -222,8 +222,8 @@ Register map
      - ``LOCK``
      - channel
      - RW
-     - 0x0004_1830
-     - [6:0] ``LOCK_TH`` (48); [14:8] ``LOSS_TH`` (24);
+     - 0x0004_1834
+     - [6:0] ``LOCK_TH`` (52); [14:8] ``LOSS_TH`` (24);
        [22:16] ``FOLLOW_TH`` (4)
    * - 0x10C
      - ``CLASSIFY``

@@ -67,7 +67,10 @@ to 32\ *w*\ +31 at address *w* modulo 512, bit *i* at position 32\ *w*\ +\ *i*.
 The buffer keeps the last 16,384 written bits of each track.
 
 When ``fmt_valid`` falls, the packer writes the partial last word. Its unused
-bits are not defined and are never compared.
+bits, and the words after it, are not defined. The correlator compares them as
+they are, so the scores of offsets that reach past the end of the wrap are not
+specified in its last positions, and the detector never counts an error
+against them.
 
 The packer also keeps a boundary FIFO of 32 entries, shared by the four tracks
 of the partition. An entry holds the position at which a set starts, the full
@@ -150,6 +153,11 @@ of *S*\ :sub:`L-1`, *S*\ :sub:`L` and *S*\ :sub:`L+1`.
 
 #. Unlocked, active and *S*\ :sub:`B` >= ``LOCK_TH``: the track locks at
    *L* = *B*.
+
+The default ``LOCK_TH`` is 52. An offset that holds no alignment scores 52 or
+more over 64 random bits with a probability of 2.3e-7, against 3.9e-5 for a
+threshold of 48, at which the reference model locked by chance about once in
+3,900 positions.
 #. Locked and *U* - *S*\ :sub:`A` > ``LOSS_TH`` (too many disagreements in the
    window at the locked alignment and both neighbours): lock is lost.
 #. Locked, *B* is not *L* or a neighbour of *L*, *S*\ :sub:`B` >= ``LOCK_TH``
@@ -254,9 +262,11 @@ Passing an entry opens the set that starts there, or, for an end entry, ends
 the wrap for this track. Closing a set gives its report. A set is therefore
 reported exactly once, when the compare position reaches or passes its end. A
 backward jump of the compare position never reports a set again. A set that is
-closed in step 1 is reported dropout, because its last bits were skipped, and
-the set opened in step 1 starts with its unlocked flag set, because its first
-bits were skipped. An entry that the write side has not pushed yet is never
+closed in step 1 after a lock or a loss is reported dropout, because its last
+bits were skipped, and the set opened there starts with its unlocked flag set,
+because its first bits were skipped. A follow moves the compare position by
+one, so it can also reach step 1. It skips at most one bit, and the sets it
+closes and opens are classified as usual. An entry that the write side has not pushed yet is never
 passed.
 
 Each codeword is accumulated as follows.

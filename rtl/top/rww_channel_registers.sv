@@ -79,7 +79,7 @@ module rww_channel_registers #(
   // Write LOCK and CLASSIFY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lock_th <= 7'd48;
+      lock_th <= 7'd52;
       loss_th <= 7'd24;
       follow_th <= 7'd4;
     end else if (write_strobe && access_address == LOCK_ADDRESS) begin
