@@ -60,7 +60,7 @@ def saturate(value, limit):
 @dataclasses.dataclass
 class Config:
     delay: list = dataclasses.field(default_factory=lambda: [1024] * TRACKS)
-    lock_th: int = 48
+    lock_th: int = 52
     loss_th: int = 24
     follow_th: int = 4
     burst_th: int = 8
@@ -310,6 +310,7 @@ class TrackModel:
         self.moves = 0
         self.locked = None
         self.settle_until = None
+        self.follow_position = None
         self.last_move = None
 
         # detector
@@ -398,6 +399,7 @@ class TrackModel:
     def follow(self, n, offset):
         direction = offset - self.locked
         self.locked = offset
+        self.follow_position = n
         if self.current is not None:
             self.current.rename(direction)
         self.settle(n, "follow", 4)
@@ -554,9 +556,12 @@ class TrackModel:
     def close(self, n, with_bit):
         # A close without this bit follows a jump that skipped the last bits
         # of the set and the first bits of the next.
+        # A follow moves x by one and skips at most one bit, so its sets
+        # are classified as usual.
+        jump = not with_bit and self.follow_position != n
         codeword = self.current
         if codeword is not None:
-            codeword.skipped = not with_bit
+            codeword.skipped = jump
             code, errors = codeword.classify(self.config)
             self.reports.append(Report(
                 self.track, n, self.wrap.index, codeword.sequence, codeword.tag, code,
@@ -572,7 +577,7 @@ class TrackModel:
             self.done = True
         else:
             self.current = Codeword(boundary.tag, self.sequence)
-            self.current.unlocked = not with_bit
+            self.current.unlocked = jump
 
     def trace_arrays(self):
         return {name: np.array(values) for name, values in self.trace.items()}

@@ -147,6 +147,6 @@ def test_delay_clamp():
                               (48, (176, 16208, 432, 15952))):
         assert rm.delay_bounds(offsets) == expected
 
-    words = rm.Config.from_words([1024] * rm.TRACKS, 0x00041830, 0x00100008, 0xFFFF0000)
-    assert (words.lock_th, words.loss_th, words.follow_th, words.burst_th, words.drop_th) == (48, 24, 4, 8, 16)
-    assert (words.lock_word, words.classify_word, words.ctrl_word) == (0x00041830, 0x00100008, 0xFFFF0000)
+    words = rm.Config.from_words([1024] * rm.TRACKS, 0x00041834, 0x00100008, 0xFFFF0000)
+    assert (words.lock_th, words.loss_th, words.follow_th, words.burst_th, words.drop_th) == (52, 24, 4, 8, 16)
+    assert (words.lock_word, words.classify_word, words.ctrl_word) == (0x00041834, 0x00100008, 0xFFFF0000)

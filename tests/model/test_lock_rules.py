@@ -23,15 +23,15 @@ def outcome(model):
     return [(event.kind, event.rule, model.locked) for event in model.events]
 
 
-# Results are (B, S_B, S_L-1, S_L, S_L+1, U), at the reset thresholds 48, 24, 4.
+# Results are (B, S_B, S_L-1, S_L, S_L+1, U), at the reset thresholds 52, 24, 4.
 RULES = [
-    ("lock at the threshold", None, (20, 48, 0, 0, 0, 64), [("lock", 1, 20)]),
-    ("no lock below it", None, (20, 47, 0, 0, 0, 64), []),
+    ("lock at the threshold", None, (20, 52, 0, 0, 0, 64), [("lock", 1, 20)]),
+    ("no lock below it", None, (20, 51, 0, 0, 0, 64), []),
     ("drift step: loss only counted against the best neighbour", 16, (17, 50, 20, 30, 50, 64),
      [("follow", 4, 17)]),
     ("loss when all three alignments disagree", 16, (16, 39, 20, 39, 20, 64), [("loss", 2, None)]),
-    ("loss to a distant offset", 16, (25, 52, 47, 45, 30, 64), [("loss", 3, None)]),
-    ("distant offset short of S_A + FOLLOW_TH", 16, (25, 50, 47, 45, 30, 64), []),
+    ("loss to a distant offset", 16, (25, 52, 48, 45, 30, 64), [("loss", 3, None)]),
+    ("distant offset short of S_A + FOLLOW_TH", 16, (25, 52, 49, 47, 30, 64), []),
     ("follow on equal neighbours goes to L+1", 16, (15, 40, 40, 36, 40, 60), [("follow", 4, 17)]),
     ("follow to the higher neighbour", 16, (15, 41, 41, 36, 40, 60), [("follow", 4, 15)]),
     ("no follow short of FOLLOW_TH", 16, (15, 39, 39, 36, 30, 60), []),
@@ -85,7 +85,7 @@ def test_move_at_bound_not_made():
 def test_settling(kind):
     print(f"settling: no decision for 4 positions after a {kind}")
     start = {
-        "lock": (None, (20, 48, 0, 0, 0, 64)),
+        "lock": (None, (20, 52, 0, 0, 0, 64)),
         "loss": (16, (16, 39, 20, 39, 20, 64)),
         "follow": (16, (15, 41, 41, 36, 40, 60)),
         "move": (17, (17, 40, 30, 40, 30, 64)),

@@ -44,8 +44,8 @@ def bound_run(side):
     head.drift = [(first + 70 * i, step) for i in range(BOUND_STEPS)]
 
     # End the wrap about 200 positions after the loss. A track with no
-    # alignment in its window locks by chance at LOCK_TH = 48 every few
-    # thousand positions and then loses lock again.
+    # alignment in its window can still lock by chance, rarely at the
+    # default LOCK_TH, and then loses lock again.
     ports, config = scenario.build([1060] * 18 + [700], head, config)
     return scenario.run(ports, config), head
 
