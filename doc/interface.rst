@@ -242,8 +242,8 @@ Register map
      - channel
      - RW
      - 1,024
-     - [13:0] programmed delay *D* of track *t*, clamped to [416, 15,968] on
-       write (``OFFSETS`` = 32)
+     - [13:0] programmed delay *D* of track *t*, clamped to [408, 15,976] on
+       write (``OFFSETS`` = 24)
    * - 0x200 + 16\ *t*
      - ``BIT_ERRORS[t]``
      - channel
@@ -270,7 +270,7 @@ Register map
      - [15:0] saturating
 
 Unused bits read as zero and ignore writes. The clamp of ``DELAY`` applies
-to the written field [13:0] (a write of 0x4000 gives 416), and its bounds
+to the written field [13:0] (a write of 0x4000 gives 408), and its bounds
 follow ``OFFSETS`` as given in :doc:`specification`. ``BRIDGE.chan_in_reset``
 clears once the channel domain has left reset and its side of the bridge has
 seen the request low. A sticky bit (``STATUS.overflow``, ``BRIDGE.error``)

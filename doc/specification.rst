@@ -67,10 +67,10 @@ to 32\ *w*\ +31 at address *w* modulo 512, bit *i* at position 32\ *w*\ +\ *i*.
 The buffer keeps the last 16,384 written bits of each track.
 
 When ``fmt_valid`` falls, the packer writes the partial last word. Its unused
-bits, and the words after it, are not defined. The correlator compares them as
-they are, so the scores of offsets that reach past the end of the wrap are not
-specified in its last positions, and the detector never counts an error
-against them.
+bits, and the words after it, are not defined. Each bit of the correlator's
+window carries a flag that says whether its position has been written in this
+wrap, so a position at or past the end of the wrap never agrees in the
+correlator and never counts as an error in the detector.
 
 The packer also keeps a boundary FIFO of 32 entries, shared by the four tracks
 of the partition. An entry holds the position at which a set starts, the full
@@ -106,6 +106,13 @@ window of the last 64 positions. Offset *k* compares the verify bit with the
 written bit at position *q* + *k* - *H*, where *H* = ``OFFSETS``/2 is the
 nominal offset. Offset *k* above *H* therefore means a true delay shorter than
 *D*.
+
+``OFFSETS`` is the sizing parameter of the block, and the architecture allows 24
+to 48. It sets how much head-to-head latency uncertainty one acquisition pass
+covers (plus or minus *H* bits). The first synthesis of the partition at 32
+offsets gave about 37,500 logic cells against an estimate of 18,000, so
+``OFFSETS`` is 24, the legal value nearest the estimate. The counts are kept in
+the run records.
 
 The score of offset *k* is the number of positions among the last 64 at which
 the bit was usable and agreed with the written bit at that offset. It is kept
@@ -199,25 +206,25 @@ bounds:
 
    * - bound
      - formula
-     - ``OFFSETS`` = 32
+     - ``OFFSETS`` = 24
    * - smallest effective delay *E*\ :sub:`min`
      - 128 + ``OFFSETS``
-     - 160
+     - 152
    * - largest effective delay *E*\ :sub:`max`
      - 16,256 - ``OFFSETS``
-     - 16,224
+     - 16,232
    * - drift allowance *M*
      - 256 moves
      - 256
    * - smallest programmed delay *D*\ :sub:`min`
      - *E*\ :sub:`min` + *M*
-     - 416
+     - 408
    * - largest programmed delay *D*\ :sub:`max`
      - *E*\ :sub:`max` - *M*
-     - 15,968
+     - 15,976
 
-*E*\ :sub:`min` leaves 128 - *H* - 1 = 111 positions between the window front
-and the write position at ``OFFSETS`` = 32. Of those, 64 cover the word being
+*E*\ :sub:`min` leaves 128 + *H* - 1 = 139 positions between the window front
+and the write position at ``OFFSETS`` = 24. Of those, 64 cover the word being
 packed and the word being read ahead, 2 cover the write pipeline, and the rest
 is margin. Port A and port B therefore never use one address in the same cycle,
 which the two-port SRAM does not allow. *E*\ :sub:`max` keeps the front 128

@@ -35,13 +35,14 @@ def mixed():
     config = Config(delay=delay)
 
     ports = formatter_stream(cycles, [(start, sets)], seed=11)
-    shifts = [(t * 7) % 25 - 12 for t in range(TRACKS)]
-    shifts[3] = 15
+    half = config.offsets // 2
+    shifts = [(t * 7) % config.offsets - half for t in range(TRACKS)]
+    shifts[3] = half - 1
     shifts[12] = -10
     heads = {t: true_head(config, t, shift) for t, shift in enumerate(shifts)}
     rng = np.random.default_rng(12)
 
-    # lock late on track 12, so the jump to offset 26 passes the end of the first set
+    # lock late on track 12, so the jump of +10 passes the end of the first set
     heads[12].gaps.append((verify_cycle(heads[12], start, 0), 474))
 
     # lock late on track 3 at offset 1, then lose lock near the end of the second set
@@ -86,7 +87,9 @@ def bounds():
                     track_enable=0x7FFF)
 
     # acquire at both ends of the offset range
-    shifts = [16, -15, 16, -15, 14, -14, 10, -10, 16, -15, 5, -5, 12, -12, 0, 3]
+    half = config.offsets // 2
+    shifts = [half, 1 - half, half, 1 - half, half - 2, 2 - half, 8, -8,
+              half, 1 - half, 5, -5, half - 4, 4 - half, 0, 3]
     ports = formatter_stream(cycles, [(start, sets)], seed=21)
     heads = {t: true_head(config, t, shifts[t]) for t in range(TRACKS)}
     rng = np.random.default_rng(22)

@@ -67,7 +67,7 @@ class Config:
     drop_th: int = 16
     track_enable: int = 0xFFFF
     rate_slow: int = 0
-    offsets: int = 32
+    offsets: int = 24
 
     def programmed_delay(self, track):
         _, _, d_min, d_max = delay_bounds(self.offsets)
@@ -89,7 +89,7 @@ class Config:
         return (self.rate_slow & 1) | (self.track_enable & 0xFFFF) << 16
 
     @classmethod
-    def from_words(cls, delay, lock_word, classify_word, ctrl_word, offsets=32):
+    def from_words(cls, delay, lock_word, classify_word, ctrl_word, offsets=24):
         return cls(
             delay=list(delay),
             lock_th=lock_word & 0x7F,

@@ -38,7 +38,7 @@ module lysithea_rww (
 );
 
   // Correlator offsets of the partitions, which keep their own default of 32
-  localparam int OFFSETS = 32;
+  localparam int OFFSETS = 24;
 
   logic clk_chan;
   logic clk_chan_tm;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module rww_channel_registers #(
-  parameter int OFFSETS = 32
+  parameter int OFFSETS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
