@@ -49,7 +49,8 @@ def test_score_restart_caught(monkeypatch):
 
 def test_unwritten_read_caught(monkeypatch):
     print("R10 check: a window that drifts into the word being written is caught")
-    monkeypatch.setattr(rm, "delay_bounds", lambda offsets: (40, 16224, 60, 15968))
+    _, e_max, _, d_max = rm.delay_bounds(rm.Config().offsets)
+    monkeypatch.setattr(rm, "delay_bounds", lambda offsets: (40, e_max, 60, d_max))
     config = rm.Config(delay=[100] * rm.TRACKS)
     head = rm.HeadTrack(delay=100)
     first = scenario.verify_cycle(head, 300)
@@ -61,7 +62,8 @@ def test_unwritten_read_caught(monkeypatch):
 
 def test_overwritten_read_caught(monkeypatch):
     print("R10 check: a window older than the buffer keeps is caught")
-    monkeypatch.setattr(rm, "delay_bounds", lambda offsets: (160, 17000, 416, 16383))
+    e_min, _, d_min, _ = rm.delay_bounds(rm.Config().offsets)
+    monkeypatch.setattr(rm, "delay_bounds", lambda offsets: (e_min, 17000, d_min, 16383))
     config = rm.Config(delay=[16383] * rm.TRACKS)
     head = rm.HeadTrack(delay=16383)
     ports, config = scenario.build([600] * 29, head, config)

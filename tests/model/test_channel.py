@@ -57,7 +57,8 @@ def test_tags_masks_and_counters():
     lengths = [600, 560, 640, 600, 580]
     enable = 0xFFFF & ~(1 << 12 | 1 << 13)
     config = rm.Config(delay=[420 + 53 * t for t in range(rm.TRACKS)], track_enable=enable)
-    shifts = [(5 * t) % 23 - 11 for t in range(rm.TRACKS)]
+    half = config.offsets // 2
+    shifts = [(5 * t) % (config.offsets - 1) - (half - 1) for t in range(rm.TRACKS)]
     faults = [
         (2, "bursts", 1, 200, 40),
         (5, "dropouts", 2, 100, 30),
@@ -138,14 +139,19 @@ def test_counter_saturation():
 
 def test_delay_clamp():
     print("DELAY: bits 13:0 are kept and clamped to the programmed delay range")
-    writes = [0, 415, 416, 417, 15968, 15969, 0x3FFF, 0x4000 | 100, 0xFFFF]
-    config = rm.Config(delay=writes + [1024] * (rm.TRACKS - len(writes)))
+    config = rm.Config()
+    _, _, d_min, d_max = rm.delay_bounds(config.offsets)
+    writes = [0, d_min - 1, d_min, d_min + 1, d_max, d_max + 1, 0x3FFF, 0x4000 | 100, 0xFFFF]
+    config.delay = writes + [1024] * (rm.TRACKS - len(writes))
     delays = [config.programmed_delay(t) for t in range(len(writes))]
-    print(f"  writes {writes} give {delays}")
-    assert delays == [416, 416, 416, 417, 15968, 15968, 15968, 416, 15968]
+    print(f"  range {d_min} to {d_max} at OFFSETS = {config.offsets}: writes {writes} give {delays}")
+    assert delays == [d_min, d_min, d_min, d_min + 1, d_max, d_max, d_max, d_min, d_max]
+
+    # check the bounds across the legal range of OFFSETS
     for offsets, expected in ((24, (152, 16232, 408, 15976)), (32, (160, 16224, 416, 15968)),
                               (48, (176, 16208, 432, 15952))):
         assert rm.delay_bounds(offsets) == expected
+    assert 24 <= config.offsets <= 48
 
     words = rm.Config.from_words([1024] * rm.TRACKS, 0x00041834, 0x00100008, 0xFFFF0000)
     assert (words.lock_th, words.loss_th, words.follow_th, words.burst_th, words.drop_th) == (52, 24, 4, 8, 16)

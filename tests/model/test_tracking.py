@@ -11,7 +11,7 @@ from scenario import START
 
 # Enough drift steps to reach the bound with 256 moves and then carry the
 # alignment two bits past the last offset.
-BOUND_STEPS = 275
+BOUND_STEPS = rm.DRIFT_ALLOWANCE + rm.Config().offsets // 2 + 3
 
 
 def locked_alignment(model, head):
@@ -46,7 +46,9 @@ def bound_run(side):
     # End the wrap about 200 positions after the loss. A track with no
     # alignment in its window can still lock by chance, rarely at the
     # default LOCK_TH, and then loses lock again.
-    ports, config = scenario.build([1060] * 18 + [700], head, config)
+    length = 300 + 70 * BOUND_STEPS + 230
+    sets = (length - rm.MIN_SET_BITS) // 1060
+    ports, config = scenario.build([1060] * sets + [length - 1060 * sets], head, config)
     return scenario.run(ports, config), head
 
 
@@ -73,7 +75,7 @@ def test_phy_gaps_keep_lock():
     kinds = [(e.kind, e.rule) for e in model.events]
     print(f"  decisions: {kinds}")
     assert kinds == [("lock", 1)] + [("move", 5)] * 3
-    assert model.events[0].offset == 19
+    assert model.events[0].offset == model.nominal + 3
     offsets = locked_alignment(model, head)
     print(f"  compare position minus true position while locked: {set(offsets.tolist())}")
     assert set(offsets.tolist()) == {0}
@@ -265,11 +267,13 @@ def test_active_start():
 
 def burst_over_end(lengths, head):
     # Pick the first burst start whose loss of lock jumps the compare position
-    # over the end of the second set.
+    # over the end of the second set. The drift of the head is over before the
+    # burst, so the burst is placed at its final delay.
     end = lengths[0] + lengths[1]
+    drift = sum(step for _, step in head.drift)
     for position in range(end - 80, end - 30, 2):
-        trial = rm.HeadTrack(delay=head.delay, gaps=list(head.gaps))
-        trial.bursts.append((scenario.verify_cycle(trial, position), 80))
+        trial = rm.HeadTrack(delay=head.delay, drift=list(head.drift), gaps=list(head.gaps))
+        trial.bursts.append((scenario.verify_cycle(trial, position) + drift, 80))
         ports, config = scenario.build(lengths, trial)
         model = scenario.run(ports, config)
         if not model.reports[1].with_bit:
@@ -280,17 +284,28 @@ def burst_over_end(lengths, head):
 def test_skipped_bits_dropout():
     print("jump rules: a set closed in step 1 is dropout, the set opened there starts unlocked")
     lengths = [512, 600, 600]
-    head = rm.HeadTrack(delay=1024 + 15)
+    nominal = rm.Config().offsets // 2
+    head = rm.HeadTrack(delay=1024 + nominal - 1)
 
-    # lock late at offset 1, so the second set starts locked with L well below H
-    head.gaps.append((scenario.verify_cycle(head, 0), 440))
+    # Lock late at offset 1, so the second set starts locked with L well below H.
+    # Unlocked, the compare position runs H - 1 bits ahead of the true one, so
+    # the gap ends H + 64 positions before the second set.
+    head.gaps.append((scenario.verify_cycle(head, 0), lengths[0] - nominal - 64))
+
+    # Lengthen the delay by one bit every 80 positions through the second set.
+    # Each step takes L down by one, so the moves toward H leave L well below
+    # it at the end of the set, whatever the value of OFFSETS.
+    first = scenario.verify_cycle(head, 520)
+    head.drift = [(first + 80 * i, +1) for i in range(7)]
+
     model, position = burst_over_end(lengths, head)
     loss = scenario.events(model, "loss")[0]
     trace = model.trace_arrays()
     index = list(trace["cycle"]).index(loss.cycle)
     before, after = int(trace["x"][index - 1]), int(trace["x"][index])
-    print(f"  80-bit burst at position {position}, loss at cycle {loss.cycle}: compare position "
-          f"{before} -> {after}, set end {sum(lengths[:2])}")
+    locked = int(trace["locked"][index - 1])
+    print(f"  80-bit burst at position {position}, loss at cycle {loss.cycle} from L={locked}: "
+          f"compare position {before} -> {after}, set end {sum(lengths[:2])}")
     assert before + 1 < sum(lengths[:2]) <= after
 
     # the second set saw only locked, usable bits and is dropout for its skipped bits
