@@ -68,8 +68,8 @@
   "bench": {
     "top": "lysithea_rww_tb",
     "files": [
-      "tb/rww_stimulus_pkg.sv",
       "tb/rww_reference_pkg.sv",
+      "tb/rww_stimulus_pkg.sv",
       "tb/lysithea_rww_tb.sv"
     ],
     "inc": [],
@@ -78,13 +78,24 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tags",
+      "+test=gaps",
+      "+test=ready",
+      "+test=drift",
+      "+test=edges",
+      "+test=chan_reset",
+      "+test=ahb_reset",
+      "+test=both_resets",
+      "+test=slow_rate",
+      "+test=cases +case=mixed,bounds,two_wraps"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rww_model.py",
   "macros": [
+    "rww_quad",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"

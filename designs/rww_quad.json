@@ -46,8 +46,8 @@
       "rtl/top/rww_mapper.sv",
       "rtl/top/rww_rewrite_queue.sv",
       "rtl/top/lysithea_rww.sv",
-      "tb/rww_stimulus_pkg.sv",
       "tb/rww_reference_pkg.sv",
+      "tb/rww_stimulus_pkg.sv",
       "tb/lysithea_rww_tb.sv"
     ],
     "inc": [],
@@ -57,7 +57,17 @@
     "seconds": 40,
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tags",
+      "+test=gaps",
+      "+test=ready",
+      "+test=drift",
+      "+test=edges",
+      "+test=chan_reset",
+      "+test=ahb_reset",
+      "+test=both_resets",
+      "+test=slow_rate",
+      "+test=cases +case=mixed,bounds,two_wraps"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,8 @@ module rww_correlator #(
     logic       down;
     logic [6:0] from_above;
     logic [6:0] from_below;
+    logic       above_legal;
+    logic       below_legal;
 
     if (k == 0) begin : g_low_edge
       assign edge_masked = (mask_count != 7'd0) && !mask_forward;
@@ -58,34 +60,46 @@ module rww_correlator #(
     // Shift with the window on a move
     if (k == OFFSETS - 1) begin : g_top
       assign from_above = 7'd0;
+      assign above_legal = 1'b1;
     end else begin : g_take_above
       assign from_above = updated[k+1];
+      assign above_legal = score[k+1] <= 7'd64;
     end
 
     if (k == 0) begin : g_bottom
       assign from_below = 7'd0;
+      assign below_legal = 1'b1;
     end else begin : g_take_below
       assign from_below = updated[k-1];
+      assign below_legal = score[k-1] <= 7'd64;
+    end
+
+    logic [6:0] next_score;
+
+    always_comb begin
+      if (clear) begin
+        next_score = 7'd0;
+      end else if (move_forward) begin
+        next_score = from_above;
+      end else if (move_backward) begin
+        next_score = from_below;
+      end else begin
+        next_score = updated[k];
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (clear) begin
-        score[k] <= 7'd0;
-      end else if (move_forward) begin
-        score[k] <= from_above;
-      end else if (move_backward) begin
-        score[k] <= from_below;
-      end else begin
-        score[k] <= updated[k];
-      end
+      score[k] <= next_score;
     end
 
     assign scores[k*7+:7] = score[k];
 
-    // Check that no score exceeds 64
+    // Check that no score update leaves 0 to 64
+    // The check starts from a legal score, because the scores start from any
+    // value until the first reset or wrap start clears them.
     always @(posedge clk) begin
-      if (rst_n) begin
-        assert (score[k] <= 7'd64);
+      if (score[k] <= 7'd64 && above_legal && below_legal) begin
+        assert (next_score <= 7'd64);
       end
     end
   end

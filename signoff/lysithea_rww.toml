@@ -1,0 +1,204 @@
+# Lysithea-RWW top sign-off
+
+include = "signoff/lysithea_rww.limits.toml"
+design = "designs/lysithea_rww.json"
+
+[vars]
+results = "build/lysithea_rww/results/ihp-sg13g2/lysithea_rww/base"
+quad = "build/rww_quad/results/ihp-sg13g2/rww_quad/base"
+quad_views = "build/rww_quad/abstract"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes, full rate first
+[[mode]]
+name = "func_full"
+sdc = ["constraints/lysithea_rww.sdc"]
+
+[[mode]]
+name = "func_slow"
+sdc = ["constraints/lysithea_rww.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/lysithea_rww.sdc"]
+
+# Rate sources in shift, where the rate mux keeps running on them
+[[timing.clock]]
+name = "clk_full"
+modes = ["scan_shift"]
+period_ns = 8.680
+uncertainty_ns = [0.050, 0.304]
+
+[[timing.clock]]
+name = "clk_slow"
+modes = ["scan_shift"]
+period_ns = 13.020
+uncertainty_ns = [0.050, 0.456]
+
+# Functional ports in shift, against the mean scan_clk arrival
+[[timing.port]]
+name = "det_*"
+modes = ["scan_shift"]
+input_ns = [0.4, 4.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "fmt_*"
+modes = ["scan_shift"]
+input_ns = [0.4, 3.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rw_req_ready"
+modes = ["scan_shift"]
+input_ns = [0.4, 3.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rw_req_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 3.9]
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan ports: a quarter of the shift period to the tester on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.4, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan ports in functional modes, where the chain ends are plain register outputs
+[[timing.port]]
+name = "scan_in[18]"
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in[19]"
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out[18]"
+output_ns = [0.0, 4.5]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out[19]"
+output_ns = [0.0, 4.5]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.4, 3.5]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Clock and reset pins
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "hclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "chan_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "hresetn"
+driver = "sg13g2_buf_4"
+
+# SRAMs of the top and of the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Partition
+[[macro]]
+name = "rww_quad"
+lef = "$quad_views/rww_quad.lef"
+gds = "$quad/6_final.gds"
+lib = { slow = "$quad_views/rww_quad_slow.lib", typical = "$quad_views/rww_quad_typ.lib", fast = "$quad_views/rww_quad_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement; the clock gates' test enables join scan_en then"
+
+# Resets in shift
+[[crossing]]
+scheme = "other"
+from = ["chan_rst_n", "hresetn"]
+modes = ["scan_shift"]
+reason = "scan_mode holds every reset inactive behind its synchronizer in shift"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["chan_rst_n"]
+modes = ["func_full", "func_slow"]
+reason = "channel reset pin, taken asynchronously by the channel, bridge and rate mux reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func_full", "func_slow"]
+reason = "fabric reset pin, taken asynchronously by the fabric reset synchronizer"
+
+# Register bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge_request"]
+reason = "four-phase request from the fabric side, synchronized on clk_chan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge_acknowledge", "bridge_armed"]
+reason = "acknowledge and armed state of the channel side, synchronized on hclk"
+
+# Register bridge data
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_write", "bridge_address", "bridge_write_data"]
+reason = "access held stable while the request is high, captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_read_data"]
+reason = "read data held stable while the acknowledge is high, used after the synchronized acknowledge"
+
+# Rate mux
+[[crossing]]
+scheme = "static"
+from = ["rate_slow"]
+reason = "rate select written only between wraps; each source keeps a registered copy half a cycle ahead of its enable flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux/full_request_sync", "u_rate_mux/full_enable", "u_rate_mux/slow_request_sync", "u_rate_mux/slow_enable"]
+reason = "each source's request waits for the other source's enable and request to fall, through a synchronizer on its own clock"

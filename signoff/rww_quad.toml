@@ -1,0 +1,95 @@
+# rww_quad partition sign-off
+
+include = "signoff/rww_quad.limits.toml"
+design = "designs/rww_quad.json"
+
+[vars]
+results = "build/rww_quad/results/ihp-sg13g2/rww_quad/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes, full rate first
+[[mode]]
+name = "func_full"
+sdc = ["constraints/rww_quad.sdc"]
+
+[[mode]]
+name = "func_slow"
+sdc = ["constraints/rww_quad.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/rww_quad.sdc"]
+
+# Port budgets of the partition, derived in its constraints
+[[timing.port]]
+name = "det_*"
+input_ns = [-1.5, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
+input_ns = [-1.5, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift"]
+output_ns = [0.0, 20.0]
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "wr_*"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.1, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rep_*"
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "lock*"
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "busy*"
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+# Track buffers
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement; the clock gates' test enables join scan_en then"
