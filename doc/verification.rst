@@ -1,0 +1,124 @@
+Verification
+============
+
+The design is verified against its specification at three levels: a Python
+reference model, unit tests of the partition and the mapper against it, and a
+self-checking testbench of the whole top. Sign-off runs the testbench on the
+RTL and on the netlists through the ``signoff`` command.
+
+Reference model
+---------------
+
+``model/rww_model.py`` follows :doc:`specification` position by position: the
+write side and its boundary list, the correlator with literal 64-position
+agreement histories, the search latency, the lock rules, the delay bounds, the
+detector with its three path counts, the mapper, the rewrite queue and the
+counters. With its checks on, it also fails a run when a score leaves 0 to 64,
+when the window reads a word that is not written or already overwritten, or
+when an input breaks a formatter rule. ``tests/model`` holds 48 pytest cases
+for the review findings. Each was seen to fail on a copy of the model with the
+matching rule reverted. ``model/make_cases.py`` writes the replay cases in
+``tests/cases``.
+
+Run them with ``python3 -m pytest tests/model -q``.
+
+Unit tests
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it compares
+   * - ``tests/unit/run_quad.py``
+     - every report and ``lock_lost`` pulse of ``rww_quad``, cycle by cycle,
+       against the model, on the three model cases and two random scenarios,
+       on each of the four partitions
+   * - ``tests/unit/run_mapper.sh``
+     - the report register, mapper, status table and rewrite queue with the
+       kit's SRAM models: latency, order, disabled tracks, tags across 0x0200
+       and overflow
+
+Testbench
+---------
+
+``tb/lysithea_rww_tb.sv`` drives all 16 tracks from a head model (true delay,
+acquisition offset, drift steps, bit errors, random bursts, flagged dropouts
+and PHY gaps) and a formatter model (lead-in set, sets of at least 512 bits,
+rewrites of earlier tags, tags across 256 boundaries). Its scoreboard is a
+reference of the specification written in SystemVerilog
+(``tb/rww_reference_pkg.sv``), and it checks every rewrite request and every
+counter. The bench reads ``OFFSETS`` from the ``DELAY`` clamp bounds at start,
+because a bench may not read the design's parameters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``+test=workload``
+     - sustained traffic on 16 tracks at ``clk_full``, every track must lock;
+       prints ``FIGURE verify_gbps`` and ``FIGURE latency_max_cycles``
+   * - ``+test=tags``
+     - rewrites written while sets complete, tags across 0x7FFF to 0x8000 and
+       0x02FF to 0x0300, every tag bit seen at both values, two tracks disabled
+   * - ``+test=gaps``
+     - PHY gaps of every length from 1 to 64 and dropouts up to 64 on locked
+       tracks, which must stay locked with no loss counted
+   * - ``+test=ready``
+     - random ``rw_req_ready``, then 262 sets with ready low: 257 held, 5
+       dropped and counted, ``STATUS.overflow`` set
+   * - ``+test=drift``
+     - a drift step stays clean while a 16-bit burst is burst; drift to each
+       delay bound, then exactly one loss by rule 2
+   * - ``+test=edges``
+     - lock jumps of plus and minus 10 over a set boundary, lock exactly at and
+       one position before it, 20 errors in the first 60 bits, 63 valid bits
+       then a 64-position gap after a move, last-set latency
+   * - ``+test=chan_reset``
+     - an 8.68 ns ``chan_rst_n`` pulse mid-traffic and in each cycle of a read
+       or write, an access in the first cycle after, a long reset seen in
+       ``BRIDGE``, a wrap starting at the fifth edge after release
+   * - ``+test=ahb_reset``
+     - the register map, a 10 ns ``hresetn`` pulse in each cycle under a
+       checked wrap, the stale-acknowledge sweep at ``clk_slow``, cut writes
+   * - ``+test=both_resets``
+     - each reset alone, both together and staggered, from random register
+       contents, in each cycle of a transfer between clocks
+   * - ``+test=slow_rate``
+     - a wrap at full rate, a switch to ``clk_slow``, a wrap, a switch back and
+       a wrap, with all checks
+   * - ``+test=cases``
+     - the three model cases, compared with their ``expect.hex``
+
+The bench settles some points that the specification leaves open, and these
+are its rules:
+
+* Latency is judged on a set with no report of another set from 4 cycles before
+  to 1 cycle after its completing report, whose previous request was taken
+  before its last bit, with the output empty the cycle before and ready high
+  throughout. For a set closed because a jump passed its end, latency counts
+  from its real last bit.
+* ``rw_req_valid`` must be low from 8 cycles after ``chan_rst_n`` falls until
+  the fifth edge after it rises.
+* When a channel reset cuts an access, an error is required only if it falls
+  in the first ``hclk`` cycle of the data phase. Later it may end with an error
+  or with OKAY and correct read data, and each sweep must see at least one
+  error.
+* The head model sends no valid bit in the last 2 positions of a wrap.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - seen to fail on
+   * - rate-switch simulation
+     - ``bash tests/clock/run_switch_sim.sh``
+     - ``--min-phase 4.4``, and the patch ``tests/faults/rate_mux_rising_enable.patch``
+   * - four-state reset check
+     - ``python3 tests/xcheck/run_xcheck.py``
+     - a top whose ``ahb_hresp`` is driven X
