@@ -28,6 +28,15 @@ module rww_quad #(
   output logic [3:0]  scan_out
 );
 
+  logic reset_n;
+
+  // Register the reset at the north edge
+  // The top releases rst_n one stage early, so this register keeps every
+  // track's release at the same edge as the top's own logic.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic [3:0]   verify_bit;
   logic [3:0]   verify_valid;
   logic [3:0]   verify_dropout;
@@ -72,7 +81,7 @@ module rww_quad #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       written_valid <= 1'b0;
     end else begin
       written_valid <= wr_valid;
@@ -91,7 +100,7 @@ module rww_quad #(
   // Shared write side
   rww_write_packer u_write_packer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n               (reset_n),
     .written_bits      (written_bits),
     .written_valid     (written_valid),
     .written_tag       (written_tag),
@@ -115,7 +124,7 @@ module rww_quad #(
       .OFFSETS (OFFSETS)
     ) u_track (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n               (reset_n),
       .wrap_start        (wrap_start),
       .wrap_ended        (wrap_ended),
       .end_position      (end_position),
@@ -149,7 +158,7 @@ module rww_quad #(
 
   // Output register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rep_valid <= 4'd0;
       lock_lost <= 4'd0;
       locked <= 4'd0;

@@ -11,7 +11,7 @@ module rww_channel_reset (
 
   logic synced_rst_n;
   logic [4:0] branch_first;
-  logic [4:0] branch_second;
+  logic top_second;
 
   // Synchronize the port reset
   rww_reset_sync u_reset_sync (
@@ -22,29 +22,31 @@ module rww_channel_reset (
   );
 
   // Pipeline the release
-  // Bits 3:0 feed the partitions and bit 4 the top. Every branch has the same two stages,
-  // so the whole channel domain leaves reset at one edge, four edges after chan_rst_n rises.
+  // Bits 3:0 feed the partitions and bit 4 the top. Every branch has two stages, the
+  // second stage of a partition branch being the register at the partition's own
+  // edge, so the whole channel domain leaves reset at one edge, four edges after
+  // chan_rst_n rises.
   always_ff @(posedge clk or negedge synced_rst_n) begin
     if (!synced_rst_n) begin
       branch_first <= '0;
-      branch_second <= '0;
+      top_second <= 1'b0;
     end else begin
       branch_first <= '1;
-      branch_second <= branch_first;
+      top_second <= branch_first[4];
     end
   end
 
   // Hold the branches inactive in scan
   for (genvar quad = 0; quad < 4; quad++) begin : g_quad_scan_or
     rww_cell_or2 u_scan_or (
-      .a(branch_second[quad]),
+      .a(branch_first[quad]),
       .b(scan_mode),
       .x(quad_rst_n[quad])
     );
   end
 
   rww_cell_or2 u_top_scan_or (
-    .a(branch_second[4]),
+    .a(top_second),
     .b(scan_mode),
     .x(top_rst_n)
   );

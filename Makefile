@@ -1,0 +1,3 @@
+# Lysithea-RWW build
+
+include flow/flow.mk

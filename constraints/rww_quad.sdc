@@ -1,0 +1,121 @@
+# rww_quad partition constraints
+
+source /opt/signoff/sdc.tcl
+
+# Select mode
+# The flow runs with no SIGNOFF_MODE and times func_full with scan_en left
+# free, so that shift paths get hold repair on the same tree.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set views_only [expr {[info exists ::env(ABSTRACT_VIEW)] && $::env(ABSTRACT_VIEW)}]
+
+# Channel clock or shift clock
+if {$mode eq "scan_shift"} {
+    set clock scan_clk
+    set period 40.000
+    set setup_uncertainty 1.400
+} elseif {$mode eq "func_slow"} {
+    set clock clk_chan
+    set period 13.020
+    set setup_uncertainty 0.456
+} else {
+    set clock clk_chan
+    set period 8.680
+    set setup_uncertainty 0.304
+}
+create_clock -name $clock -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock]
+set_clock_uncertainty -hold 0.050 [get_clocks $clock]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Hold scan enable and reset by mode
+# In scan shift the top holds the partition reset inactive through scan_mode.
+if {$mode eq "scan_shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports rst_n]
+} elseif {$mode ne "flow"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drive and load at the boundary
+# Timing views are written without a driving cell, which would otherwise be
+# counted into every arc of the model.
+set inputs [delete_from_list [all_inputs] [get_ports clk]]
+if {!$views_only} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Budgets against the mean clock arrival inside the partition
+set budget [at_mean_arrival $clock]
+
+# Detector inputs, south edge
+# The top gives 4.3 ns max and 0.4 ns min at its ports against the source
+# clock at its port. Its own share is the port buffer and about 20 um of wire
+# (0.15 ns max, 0.05 ns min), and its tree reaches this clock pin after 1.9 ns
+# planned at the slow corner, at least 1.5 ns. That leaves 4.3 + 0.15 - 1.5 =
+# 2.95 ns (3.0) for the max budget here and 0.4 + 0.05 - 1.9 = -1.45 ns
+# (-1.5) for the min budget, so the hold delay on these inputs is placed in
+# the side strip next to the input registers.
+set detector [get_ports {det_bit[*] det_valid[*] det_dropout[*]}]
+set_input_delay {*}$budget -max 3.000 $detector
+set_input_delay {*}$budget -min -1.500 $detector
+
+# North inputs from top registers
+# The top launches from clk_chan registers balanced with these within 0.7 ns.
+# Its share is 0.45 ns clock to output, up to 2.2 ns of buffered route across
+# the top strip and the 0.7 ns skew, 3.35 ns in all, given 5.0 ns. The
+# partition keeps 8.680 - 0.304 - 5.0 = 3.376 ns to its input registers. The
+# min budget is the top's fastest clock to output (0.1 ns), so hold against
+# the skew is repaired at the top, which sees this pin's hold arc.
+set north_inputs [get_ports {rst_n wr_bit[*] wr_valid wr_tag[*] cfg_*}]
+set_input_delay {*}$budget -max 5.000 $north_inputs
+set_input_delay {*}$budget -min 0.100 $north_inputs
+
+# North outputs to top registers
+# The top's share is up to 2.2 ns of route to the mapper, its 0.1 ns setup
+# and the 0.7 ns skew, given 5.0 ns. The output registers keep 3.376 ns for
+# clock to output and the port buffer.
+set north_outputs [get_ports {rep_valid[*] rep_class[*] rep_tag[*] rep_errors[*] lock_lost[*] locked[*] busy[*]}]
+set_output_delay {*}$budget -max 5.000 $north_outputs
+set_output_delay {*}$budget -min 0.000 $north_outputs
+
+# Scan ports
+# The chain ends feed top ports directly. In shift half of the 40 ns goes to
+# the top, and scan_in carries the same hold budget as the detector inputs.
+# In functional modes the chain ends are ordinary register outputs and take
+# the north budget.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+if {$mode eq "scan_shift"} {
+    set_input_delay {*}$budget -max 20.000 $scan_inputs
+    set_input_delay {*}$budget -min -1.500 $scan_inputs
+    set_output_delay {*}$budget -max 20.000 $scan_outputs
+    set_output_delay {*}$budget -min 0.000 $scan_outputs
+} else {
+    set_input_delay {*}$budget -max 5.000 $scan_inputs
+    set_input_delay {*}$budget -min 0.100 $scan_inputs
+    set_output_delay {*}$budget -max 5.000 $scan_outputs
+    set_output_delay {*}$budget -min 0.000 $scan_outputs
+}
+
+# Scan enable
+# Every mode holds it by case analysis. In the flow it is left free, so
+# that the shift paths into SCD are timed, and it gets the whole cycle,
+# because it settles long before a capture edge and its tree to every scan
+# flop must not pull the placement.
+if {$mode eq "flow"} {
+    set_input_delay {*}$budget 0.000 [get_ports scan_en]
+} else {
+    set_input_delay {*}$budget -max 5.000 [get_ports scan_en]
+    set_input_delay {*}$budget -min 0.100 [get_ports scan_en]
+}

@@ -1,0 +1,137 @@
+# Physical flow of both levels through global placement
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 8
+BUILD_DIR := $(PROJECT_DIR)/build
+
+QUAD_WORK := $(BUILD_DIR)/rww_quad
+QUAD_RESULTS := $(QUAD_WORK)/results/ihp-sg13g2/rww_quad/base
+QUAD_REPORTS := $(QUAD_WORK)/reports/ihp-sg13g2/rww_quad/base
+QUAD_VIEWS := $(QUAD_WORK)/abstract
+TOP_WORK := $(BUILD_DIR)/lysithea_rww
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/lysithea_rww/base
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/lysithea_rww/base
+
+QUAD_RTL ?= $(shell $(PYTHON) $(PROJECT_DIR)/flow/scripts/design_files.py $(PROJECT_DIR)/designs/rww_quad.json)
+# The top reads the partition as a black box from its Liberty view, so the
+# partition's own RTL stays out of the top's synthesis.
+TOP_RTL ?= $(shell $(PYTHON) $(PROJECT_DIR)/flow/scripts/design_files.py $(PROJECT_DIR)/designs/lysithea_rww.json \
+    --drop rtl/quad)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES)
+ORFS_QUAD = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/rww_quad/config.mk WORK_HOME=$(QUAD_WORK) \
+    VERILOG_FILES="$(QUAD_RTL)"
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/lysithea_rww/config.mk WORK_HOME=$(TOP_WORK) \
+    VERILOG_FILES="$(TOP_RTL)" QUAD_VIEWS=$(QUAD_VIEWS)
+
+# Floorplan steps
+# The floorplan script places every macro, so the macro placer's step is a
+# copy. The placer would otherwise reject the fixed SRAMs' halos (MPL-0065).
+define floorplan
+	$(1) do-2_1_floorplan
+	cp $(2)/2_1_floorplan.odb $(2)/2_2_floorplan_macro.odb
+	$(1) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+endef
+
+# Stage inputs, hashed by content
+FLOW_COMMON := $(PROJECT_DIR)/flow/common.mk $(wildcard $(PROJECT_DIR)/flow/platform/*.tcl)
+SYNTH_INPUTS := $(FLOW_COMMON) $(PROJECT_DIR)/flow/scripts/synth.tcl
+FLOORPLAN_INPUTS := $(FLOW_COMMON) $(addprefix $(PROJECT_DIR)/floorplan/,views.py netlist.py rww_quad.py) \
+    $(PROJECT_DIR)/flow/scripts/floorplan.tcl \
+    $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+PLACE_INPUTS := $(FLOW_COMMON) $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl $(PROJECT_DIR)/flow/scripts/detail_place.tcl
+QUAD_INPUTS := $(PROJECT_DIR)/flow/rww_quad/config.mk $(PROJECT_DIR)/constraints/rww_quad.sdc
+TOP_INPUTS := $(PROJECT_DIR)/flow/lysithea_rww/config.mk $(PROJECT_DIR)/constraints/lysithea_rww.sdc
+
+# Write a stamp whose date moves only when the hash of its inputs changes
+define stamp
+	@mkdir -p $(dir $(1))
+	@for file in $(sort $(2)); do echo "$$file"; cat "$$file"; done | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: FORCE quad-synth quad-floorplan quad-place quad-abstract top-synth top-floorplan top-place \
+    quad-report top-report check-floorplan check-flow early-quad early-top
+FORCE:
+
+$(QUAD_WORK)/stamps/%: FORCE
+	$(call stamp,$@,$(QUAD_INPUTS) $(QUAD_STAMP_$*))
+QUAD_STAMP_synth = $(SYNTH_INPUTS) $(QUAD_RTL)
+QUAD_STAMP_floorplan = $(FLOORPLAN_INPUTS) $(PROJECT_DIR)/flow/rww_quad/pdn.tcl
+QUAD_STAMP_place = $(PLACE_INPUTS)
+QUAD_STAMP_abstract = $(PROJECT_DIR)/flow/scripts/write_abstract.tcl
+
+$(TOP_WORK)/stamps/%: FORCE
+	$(call stamp,$@,$(TOP_INPUTS) $(TOP_STAMP_$*))
+TOP_STAMP_synth = $(SYNTH_INPUTS) $(TOP_RTL)
+TOP_STAMP_floorplan = $(FLOORPLAN_INPUTS) $(PROJECT_DIR)/floorplan/lysithea_rww.py $(PROJECT_DIR)/flow/lysithea_rww/pdn.tcl
+TOP_STAMP_place = $(PLACE_INPUTS)
+
+# Partition
+quad-synth: $(QUAD_RESULTS)/1_synth.odb
+quad-floorplan: $(QUAD_RESULTS)/2_floorplan.odb
+quad-place: $(QUAD_RESULTS)/3_place.odb
+quad-abstract: $(QUAD_VIEWS)/rww_quad.lef
+
+$(QUAD_RESULTS)/1_synth.odb: $(QUAD_WORK)/stamps/synth
+	$(ORFS_QUAD) do-yosys-canonicalize do-yosys do-1_synth
+
+$(QUAD_RESULTS)/2_floorplan.odb: $(QUAD_RESULTS)/1_synth.odb $(QUAD_WORK)/stamps/floorplan
+	$(PYTHON) $(PROJECT_DIR)/floorplan/rww_quad.py --stat $(QUAD_REPORTS)/synth_stat.txt \
+	    --netlist $(QUAD_RESULTS)/1_2_yosys.v --out $(QUAD_WORK)/floorplan
+	$(call floorplan,$(ORFS_QUAD),$(QUAD_RESULTS))
+
+$(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/2_floorplan.odb $(QUAD_WORK)/stamps/place
+	$(ORFS_QUAD) do-place
+
+# Timing views are written one corner a session, since a session with
+# several corners gives every view the slow clock to output
+$(QUAD_VIEWS)/rww_quad.lef: $(QUAD_RESULTS)/3_place.odb $(QUAD_WORK)/stamps/abstract
+	@mkdir -p $(QUAD_VIEWS)
+	for corner in slow fast typ; do \
+	    $(ORFS_QUAD) CORNERS=$$corner ABSTRACT_DIR=$(QUAD_VIEWS) run \
+	        RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+# Top
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/1_synth.odb: $(QUAD_VIEWS)/rww_quad.lef $(TOP_WORK)/stamps/synth
+	$(ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/stamps/floorplan
+	$(PYTHON) $(PROJECT_DIR)/floorplan/lysithea_rww.py --stat $(TOP_REPORTS)/synth_stat.txt \
+	    --netlist $(TOP_RESULTS)/1_2_yosys.v --partition $(QUAD_WORK)/floorplan/outline.json \
+	    --partition-lef $(QUAD_VIEWS)/rww_quad.lef --out $(TOP_WORK)/floorplan
+	$(call floorplan,$(ORFS_TOP),$(TOP_RESULTS))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/stamps/place
+	$(ORFS_TOP) do-place
+
+# Timing and congestion of the placed levels
+quad-report: $(QUAD_RESULTS)/3_place.odb
+	$(ORFS_QUAD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+top-report: $(TOP_RESULTS)/3_place.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Checks on the placed levels
+check-floorplan: $(QUAD_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	$(ORFS_QUAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_DATABASE=$(QUAD_RESULTS)/3_place.odb CHECK_OUTLINE=$(QUAD_WORK)/floorplan/outline.json
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_DATABASE=$(TOP_RESULTS)/3_place.odb CHECK_OUTLINE=$(TOP_WORK)/floorplan/outline.json
+
+check-flow: $(QUAD_RESULTS)/3_place.odb
+	$(ORFS_QUAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	    CHECK_DATABASE=$(QUAD_RESULTS)/3_place.odb
+
+early-quad: $(QUAD_RESULTS)/3_place.odb
+	signoff run signoff/rww_quad.toml --early $(QUAD_RESULTS)/3_place.odb --out $(BUILD_DIR)/signoff/rww_quad.early
+
+early-top: $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/lysithea_rww.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD_DIR)/signoff/lysithea_rww.early
