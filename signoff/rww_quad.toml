@@ -87,6 +87,13 @@ driver = "sg13g2_buf_4"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# SRAMs of the top, which the partition's bench builds around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
