@@ -43,13 +43,13 @@ Testbench
 ---------
 
 ``tb/lysithea_rww_tb.sv`` drives all 16 tracks from a head model (true delay,
-acquisition offset, drift steps, bit errors, random bursts, flagged dropouts
-and PHY gaps) and a formatter model (lead-in set, sets of at least 512 bits,
-rewrites of earlier tags, tags across 256 boundaries). Its scoreboard is a
-reference of the specification written in SystemVerilog
-(``tb/rww_reference_pkg.sv``), and it checks every rewrite request and every
-counter. The bench reads ``OFFSETS`` from the ``DELAY`` clamp bounds at start,
-because a bench may not read the design's parameters.
+acquisition offset, drift steps, bit errors, random bursts, flagged dropouts,
+PHY gaps and planned slips at set boundaries) and a formatter model (lead-in
+set, sets of at least 512 bits, rewrites of earlier tags, tags across 256
+boundaries). Its scoreboard is a reference of the specification written in
+SystemVerilog (``tb/rww_reference_pkg.sv``), and it checks every rewrite
+request and every counter. The bench reads ``OFFSETS`` from the ``DELAY``
+clamp bounds at start, because a bench may not read the design's parameters.
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +70,15 @@ because a bench may not read the design's parameters.
        dropped and counted, ``STATUS.overflow`` set
    * - ``+test=drift``
      - a drift step stays clean while a 16-bit burst is burst; drift to each
-       delay bound, then exactly one loss by rule 2
+       delay bound, then exactly one loss by rule 2; drift steps with
+       ``FOLLOW_TH`` of 0, which are followed on a tie with no loss of lock
    * - ``+test=edges``
      - lock jumps of plus and minus 10 over a set boundary, lock exactly at and
        one position before it, 20 errors in the first 60 bits, 63 valid bits
-       then a 64-position gap after a move, last-set latency
+       then a 64-position gap after a move, last-set latency; a follow that
+       moves the compare position onto every other set boundary, with the
+       head back at *x* - 1 from the next bit and ``BURST_TH`` of 2, so that
+       only a count kept at *x* - 1 from the first bit of the set is clean
    * - ``+test=chan_reset``
      - an 8.68 ns ``chan_rst_n`` pulse mid-traffic and in each cycle of a read
        or write, an access in the first cycle after, a long reset seen in
@@ -84,7 +88,10 @@ because a bench may not read the design's parameters.
        checked wrap, the stale-acknowledge sweep at ``clk_slow``, cut writes
    * - ``+test=both_resets``
      - each reset alone, both together and staggered, from random register
-       contents, in each cycle of a transfer between clocks
+       contents, in each cycle of a transfer between clocks; both pulses in
+       scan shift (``scan_mode`` high, ``scan_clk`` at 40 ns) and a return to
+       functional mode on the third ``scan_clk`` edge after the release, after
+       which every register, counter and ``BRIDGE.error`` keeps its value
    * - ``+test=slow_rate``
      - a wrap at full rate, a switch to ``clk_slow``, a wrap, a switch back and
        a wrap, with all checks
@@ -122,3 +129,31 @@ Own checks
    * - four-state reset check
      - ``python3 tests/xcheck/run_xcheck.py``
      - a top whose ``ahb_hresp`` is driven X
+
+Mutants
+-------
+
+``signoff run signoff/lysithea_rww.toml --only coverage,mutants`` caught 29 of
+30 mutants over all modules and 19 of 20 in control logic, with 99.1% of lines
+and 98.6% of branches covered. Of the first five survivors, three are now
+caught by bench phases written for them (``scan_mode`` holding the channel
+reset in ``+test=both_resets``, a follow that opens a set in
+``+test=edges``, and ``FOLLOW_TH`` of 0 in ``+test=drift``). Two change
+nothing that the specification defines at the ports, which was shown by
+miters in SymbiYosys (k-induction, z3) on copies of the modules. The miter
+files were scratch files and are not kept.
+
+* The slow-side reset synchronizer of the rate mux releasing one ``clk_slow``
+  edge early only matters while ``CTRL.rate_slow`` is set within two
+  ``clk_slow`` edges of a channel reset's release, which the register cannot
+  be, because it is cleared by that reset and is written again at least four
+  ``clk_chan`` edges and one bridge transfer later.
+* The write packer's read turn leaving reset at 2 instead of 0 only changes in
+  which cycle of four a track's copy of its boundary entry is refreshed. The
+  copies are equal once the pointer and the entry have been unchanged for 6
+  cycles, and the detector reads its copy more than 100 cycles after any such
+  change.
+
+The partition's own configuration draws its mutants inside ``rww_quad`` and is
+still short of its bar (25 of 30). Its survivors are listed in
+``signoff/pending``.

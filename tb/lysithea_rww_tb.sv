@@ -33,6 +33,7 @@ module lysithea_rww_tb;
 
   localparam real SLOW_PERIOD = 13.02;
   localparam real HCLK_PERIOD = 10.0;
+  localparam real SCAN_PERIOD = 40.0;
   localparam real FULL_PERIOD_SPEC = 8.68;
   localparam real CHAN_RESET_NS = 8.68;
   localparam real AHB_RESET_NS = 10.0;
@@ -176,6 +177,8 @@ module lysithea_rww_tb;
   int queue_bubbles;
   int cut_errors;
   bit dump_stimulus;
+  bit scan_clock_on;
+  bit scan_resets;
 
   // case replay
   bit replay_active;
@@ -203,9 +206,12 @@ module lysithea_rww_tb;
   always @(negedge clk_full) if (clocks_on && !bench_slow) channel_step();
   always @(negedge clk_slow) if (clocks_on && bench_slow) channel_step();
 
+  // Reset pulses in scan shift leave the channel and bus state as it was
   always @(negedge chan_rst_n) begin
-    chan_reset_latched = 1;
-    chan_reset_active = 1;
+    if (!scan_resets) begin
+      chan_reset_latched = 1;
+      chan_reset_active = 1;
+    end
   end
 
   always @(posedge chan_rst_n) edges_since_release = 0;
@@ -215,10 +221,12 @@ module lysithea_rww_tb;
   end
 
   always @(negedge hresetn) begin
-    mirror_bridge_error = 0;
-    ahb_abort = 1;
-    ahb_hsel = 0;
-    ahb_htrans = 2'b00;
+    if (!scan_resets) begin
+      mirror_bridge_error = 0;
+      ahb_abort = 1;
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+    end
   end
 
   // One channel cycle: judge the outputs of the last edge, then drive the next inputs
@@ -1140,6 +1148,30 @@ module lysithea_rww_tb;
       if (reference.lock_losses[t] != 1 || reference.losses_by_rule[t][2] != 1) fail($sformatf("track %0d: one loss by rule 2 expected past the bound", t));
       if ((t < 8 ? reference.moves_forward[t] : reference.moves_backward[t]) < 40) fail($sformatf("track %0d made too few moves", t));
     end
+
+    // Follow on a tie with FOLLOW_TH of 0. The locked offset always ties S_A, and rule 3 must still
+    // leave it alone, since it is no jump.
+    reg_write(ADDR_LOCK, 32'h0000_1834);
+    reg_write(ADDR_CLASSIFY, RESET_CLASSIFY);
+    for (int t = 0; t < TRACKS; t++) reg_write(ADDR_DELAY + 12'(4 * t), 32'd600);
+    head.clear();
+    for (int t = 0; t < TRACKS; t++) begin
+      head.add_event(t, head.cycle_of(t, 1500 + 40 * t), EVENT_DRIFT, 0, (t % 2 == 0) ? 1 : -1);
+      head.add_event(t, head.cycle_of(t, 2800 + 40 * t), EVENT_DRIFT, 0, (t % 2 == 0) ? -1 : 1);
+    end
+    formatter.set_min = 512;
+    formatter.set_max = 700;
+    reference.clear_statistics();
+    start_wrap(rng.next32(), 4500);
+    finish_wrap("FOLLOW_TH of 0");
+    check_requests_done("FOLLOW_TH of 0");
+    check_counters("FOLLOW_TH of 0");
+    for (int t = 0; t < TRACKS; t++) begin
+      if (reference.follows[t] < 2) fail($sformatf("FOLLOW_TH of 0: %0d follows on track %0d", reference.follows[t], t));
+      if (reference.losses_by_rule[t][2] + reference.losses_by_rule[t][3] != 0)
+        fail($sformatf("FOLLOW_TH of 0: the reference lost lock on track %0d", t));
+    end
+    reg_write(ADDR_LOCK, RESET_LOCK);
   endtask
 
   // Acquisition over a set boundary, errors at the start, a gap after a move and the last set of a wrap
@@ -1209,6 +1241,29 @@ module lysithea_rww_tb;
     check_requests_done("last set");
     check_counters("last set");
     if (latency_last_set_measured == 0) fail("the latency of the last set of a wrap was not measured");
+
+    // Let a follow move x onto every other set boundary, then put the head back at x - 1.
+    // Only the count at x - 1 from the first bit of the set stays low, and BURST_TH of 2 makes
+    // any other count a burst.
+    reg_write(ADDR_CLASSIFY, 32'h0010_0002);
+    for (int t = 0; t < TRACKS; t++) reg_write(ADDR_DELAY + 12'(4 * t), 32'd600);
+    head.clear();
+    for (int t = 0; t < TRACKS; t++) head.slip_on[t] = 1;
+    formatter.set_min = 512;
+    formatter.set_max = 560;
+    reference.clear_statistics();
+    start_wrap(rng.next32(), 10000);
+    finish_wrap("follow over a boundary");
+    check_requests_done("follow over a boundary");
+    check_counters("follow over a boundary");
+    for (int t = 0; t < TRACKS; t++) begin
+      $display("track %0d: %0d sets opened by a follow, %0d slips planned, %0d skipped", t,
+               reference.follow_openings[t], head.slips[t], head.slips_skipped[t]);
+      if (head.slips[t] == 0) fail($sformatf("track %0d: no slip at a set boundary", t));
+      if (reference.follow_openings[t] != head.slips[t]) fail($sformatf("track %0d: a slip did not open its set by a follow", t));
+    end
+    head.clear();
+    reg_write(ADDR_CLASSIFY, RESET_CLASSIFY);
   endtask
 
   // Start an access and cut it with reset pulses a number of hclk edges after its address phase
@@ -1525,6 +1580,47 @@ module lysithea_rww_tb;
     for (int t = 0; t < TRACKS; t++) reg_write(ADDR_DELAY + 12'(4 * t), 32'(rng.range(0, 16383)));
   endtask
 
+  // Toggle scan_clk at 25 MHz while scan_clock_on is set, stopping low
+  task automatic scan_clock_run();
+    while (scan_clock_on) begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 0;
+    end
+  endtask
+
+  // Pulse both resets in scan shift, with every clock tree on scan_clk
+  task automatic resets_in_scan_shift();
+    $display("scan shift: chan_rst_n and hresetn pulses with scan_mode high");
+    scan_resets = 1;
+
+    // Enter at a falling edge of clk_full while scan_clk is low, so the test mux makes no edge
+    @(negedge clk_full);
+    scan_mode = 1;
+    scan_clock_on = 1;
+    fork
+      scan_clock_run();
+    join_none
+    repeat (8) @(posedge scan_clk);
+    #(5.0);
+    fork
+      pulse_chan_reset(CHAN_RESET_NS);
+      pulse_ahb_reset(AHB_RESET_NS);
+    join
+
+    // Leave scan shift on the third scan_clk edge after the release. A reset synchronizer is free
+    // again after two edges, and a reset that had reached the branch pipeline would still be held.
+    repeat (3) @(posedge scan_clk);
+    scan_clock_on = 0;
+    @(negedge scan_clk);
+    @(negedge clk_full);
+    scan_mode = 0;
+    wait_cycles(8);
+    scan_resets = 0;
+    $display("scan shift left at cycle %0d", cycle);
+  endtask
+
   task automatic test_both_resets();
     int waits;
     int result;
@@ -1587,9 +1683,31 @@ module lysithea_rww_tb;
       if (mirror_bridge_error) clear_bridge_error(names[mode]);
     end
     traffic_through_resets(0);
+
+    // Set BRIDGE.error, which an AHB reset outside scan shift would clear
+    after_hclk_edge(2.0);
+    chan_rst_n = 0;
+    wait_hclk(20);
+    ahb_access(0, {20'h0, ADDR_LOCK}, '0, 3'd2, data, result, waits);
+    if (result != AHB_ERROR) fail("channel register answered during a channel reset");
+    else mirror_bridge_error = 1;
+    chan_rst_n = 1;
+    access_after_chan_reset(ADDR_CTRL, "after a long channel reset");
+
     random_config();
     reg_write(ADDR_CTRL, RESET_CTRL);
     checked_wrap("after resets from a random state", 5000);
+
+    // Keep registers, counters and BRIDGE through resets in scan shift
+    resets_in_scan_shift();
+    reg_expect(ADDR_BRIDGE, {30'h0, mirror_bridge_error, 1'b0}, "BRIDGE after resets in scan shift");
+    reg_expect(ADDR_LOCK, mirror_lock, "LOCK after resets in scan shift");
+    reg_expect(ADDR_CLASSIFY, mirror_classify, "CLASSIFY after resets in scan shift");
+    reg_expect(ADDR_CTRL, mirror_ctrl, "CTRL after resets in scan shift");
+    for (int t = 0; t < TRACKS; t++) reg_expect(ADDR_DELAY + 12'(4 * t), 32'(mirror_delay[t]), "DELAY after resets in scan shift");
+    check_counters("after resets in scan shift");
+    check_status("after resets in scan shift");
+    clear_bridge_error("after resets in scan shift");
   endtask
 
   function automatic logic [31:0] register_mask(logic [11:0] address);
@@ -1796,6 +1914,8 @@ module lysithea_rww_tb;
     queue_bubbles = 0;
     cut_errors = 0;
     dump_stimulus = $test$plusargs("dump_stimulus");
+    scan_clock_on = 0;
+    scan_resets = 0;
     replay_active = 0;
     replay_index = 0;
     replay_length = 0;

@@ -157,6 +157,7 @@ package rww_reference_pkg;
     int losses_at_bound[TRACKS];
     int first_lock_q[TRACKS];
     int jumps_closing[TRACKS];
+    int follow_openings[TRACKS];
     int outside_compares;
     int reports_total;
     longint locked_change[TRACKS];
@@ -232,6 +233,7 @@ package rww_reference_pkg;
         moves_at_bound[t] = 0;
         losses_at_bound[t] = 0;
         jumps_closing[t] = 0;
+        follow_openings[t] = 0;
       end
       outside_compares = 0;
       reports_total = 0;
@@ -543,6 +545,7 @@ package rww_reference_pkg;
         pass_entry(t);
         if (done[t]) return;
         if (jump) unlocked_flag[t] = 1;
+        else follow_openings[t]++;
       end
 
       // accumulate the bit

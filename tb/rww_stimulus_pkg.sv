@@ -16,6 +16,9 @@ package rww_stimulus_pkg;
   // alignment and its neighbours never compare a usable bit past the last written position.
   localparam int TAIL_UNUSABLE = 2;
 
+  // A slip starts this many positions before its set boundary with a gap that empties the window.
+  localparam int SLIP_LEAD = 110;
+
   class rww_random;
     longint unsigned state;
 
@@ -192,6 +195,14 @@ package rww_stimulus_pkg;
     int move_base[TRACKS];
     longint move_gap_start[TRACKS];
 
+    // slips over set boundaries
+    bit slip_on[TRACKS];
+    int slip_entry[TRACKS];
+    int slip_boundary[TRACKS];
+    int slip_valid[TRACKS][$];
+    int slips[TRACKS];
+    int slips_skipped[TRACKS];
+
     int gap_left[TRACKS];
     int dropout_left[TRACKS];
     int burst_left[TRACKS];
@@ -233,6 +244,12 @@ package rww_stimulus_pkg;
         drift_left[t] = 0;
         gap_after_move[t] = 0;
         move_gap_start[t] = -1;
+        slip_on[t] = 0;
+        slip_entry[t] = 2;
+        slip_boundary[t] = -1;
+        slip_valid[t].delete();
+        slips[t] = 0;
+        slips_skipped[t] = 0;
         gap_left[t] = 0;
         dropout_left[t] = 0;
         burst_left[t] = 0;
@@ -249,6 +266,9 @@ package rww_stimulus_pkg;
         move_seen[t] = 0;
         move_base[t] = reference.moves_forward[t] + reference.moves_backward[t];
         move_gap_start[t] = -1;
+        slip_entry[t] = 2;
+        slip_boundary[t] = -1;
+        slip_valid[t].delete();
         gap_left[t] = 0;
         dropout_left[t] = 0;
         burst_left[t] = 0;
@@ -350,6 +370,8 @@ package rww_stimulus_pkg;
         drift_next[t] = wrap_cycle + rng.range(drift_min_period, drift_max_period);
       end
 
+      if (slip_on[t] && slip_boundary[t] < 0) plan_slip(t, int'(wrap_cycle) - delay[t] - offset[t]);
+
       // position of the written bit under the head
       position = int'(wrap_cycle) - delay[t] - offset[t];
       end_position = formatter.ended ? formatter.length : formatter.position;
@@ -394,6 +416,54 @@ package rww_stimulus_pkg;
         valid = 0;
         dropout = 0;
         bit_value = 0;
+      end
+      if (slip_boundary[t] >= 0) slip_step(t, position, data, valid, dropout, bit_value);
+    endfunction
+
+    function bit written_edge(int t, int position);
+      return formatter.written[position][t] != formatter.written[position - 1][t];
+    endfunction
+
+    // Plan a slip at the next even set boundary b. The head steps one position ahead inside a
+    // gap and sends valid bits only where the old alignment disagrees, the fourth at b - 4, so
+    // the tracker follows exactly when x would go from b - 2 to b.
+    function void plan_slip(int t, int position);
+      int entry;
+      int boundary;
+      entry = slip_entry[t];
+      if (entry >= reference.boundary_count || reference.boundary_end[entry]) return;
+      boundary = reference.boundary_position[entry];
+      if (position < boundary - SLIP_LEAD) return;
+      slip_entry[t] += 2;
+      if (position > boundary - SLIP_LEAD || boundary >= formatter.position || !written_edge(t, boundary - 4)) begin
+        slips_skipped[t]++;
+        return;
+      end
+      slip_valid[t].delete();
+      for (int p = boundary - 6; p >= boundary - 40 && slip_valid[t].size() < 3; p--) begin
+        if (written_edge(t, p)) slip_valid[t].push_front(p);
+      end
+      if (slip_valid[t].size() < 3) begin
+        slips_skipped[t]++;
+        return;
+      end
+      slip_valid[t].push_back(boundary - 4);
+      slip_boundary[t] = boundary;
+      offset[t] -= 1;
+    endfunction
+
+    // Send the planned bits, then the first bit of the set, then step back to x - 1
+    function void slip_step(int t, int position, bit data, inout logic valid, inout logic dropout, inout logic bit_value);
+      bit chosen;
+      chosen = position >= slip_boundary[t];
+      foreach (slip_valid[t][i]) if (slip_valid[t][i] == position) chosen = 1;
+      valid = chosen;
+      dropout = 0;
+      bit_value = chosen ? data : 1'b0;
+      if (position >= slip_boundary[t]) begin
+        offset[t] += 1;
+        slip_boundary[t] = -1;
+        slips[t]++;
       end
     endfunction
   endclass
