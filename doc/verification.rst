@@ -78,7 +78,14 @@ clamp bounds at start, because a bench may not read the design's parameters.
        then a 64-position gap after a move, last-set latency; a follow that
        moves the compare position onto every other set boundary, with the
        head back at *x* - 1 from the next bit and ``BURST_TH`` of 2, so that
-       only a count kept at *x* - 1 from the first bit of the set is clean
+       only a count kept at *x* - 1 from the first bit of the set is clean;
+       lock at offset 1, and at offset ``OFFSETS``-1 from 62 valid bits that
+       start before the track is active and end in a gap up to set 1, which
+       must then be a dropout; ``STATUS.wrap_busy`` read while only the track
+       with the longest delay has reports left; lock at offset 20 with
+       ``FOLLOW_TH`` of 0; gaps of 74 to 80 positions with ``FOLLOW_TH`` of
+       0 and head steps inside them, with sets kept clean by thresholds of
+       1023
    * - ``+test=chan_reset``
      - an 8.68 ns ``chan_rst_n`` pulse mid-traffic and in each cycle of a read
        or write, an access in the first cycle after, a long reset seen in
@@ -154,6 +161,54 @@ files were scratch files and are not kept.
   cycles, and the detector reads its copy more than 100 cycles after any such
   change.
 
-The partition's own configuration draws its mutants inside ``rww_quad`` and is
-still short of its bar (25 of 30). Its survivors are listed in
-``signoff/pending``.
+The partition's own configuration draws its mutants inside ``rww_quad``.
+``signoff run signoff/rww_quad.toml --only bench,mutants`` caught 28 of 30
+mutants over all modules and 19 of 20 in control logic. Five of its eight
+survivors are now caught by the last phase of ``+test=edges``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what the ports show
+   * - the comparator node of offsets 0 and 1 passes the lower score up
+     - a track whose best offset is 1 never reaches ``LOCK_TH``, so all its
+       sets are dropouts
+   * - the lower bound of the near test of the last pair is stuck false
+     - with ``FOLLOW_TH`` of 0, a track locked at offset 20 takes its own
+       offset as far from *L*, so rule 3 drops every lock at once
+   * - ``close_last`` is stuck at 1
+     - the track's busy flag falls right after the wrap start, so
+       ``STATUS.wrap_busy`` reads 0 while only this track, which has the
+       longest delay, still has reports left
+   * - bit 3 of the nominal position is stuck at 1
+     - the track becomes active about *D*/2 positions early, locks on bits
+       that arrive before *q* - *m* - *H* reaches 0, keeps lock through a gap
+       and reports set 1 clean instead of dropout
+   * - bit 0 of *E*\ :sub:`+1` after a follow to *L*\ +1 is stuck at 1
+     - two follows with no bit compared between them, in a gap with
+       ``FOLLOW_TH`` of 0, leave the counts one too high, and a later clean
+       set adds one bit error too many
+
+The other three change nothing at the top's ports.
+
+* Bit 2 of the settle counter's decrement inverted makes the counter run
+  4, 7, 2, 5, 0 instead of 4, 3, 2, 1, 0, and only its zero state is read.
+  A miter of ``rww_lock_tracker`` against a copy with the change, with reset
+  and wrap start in the first cycle and equal outputs asserted in every later
+  cycle, was proven by SymbiYosys with ``abc pdr``. The same miter fails at
+  step 4 when the decrement runs 4, 2, 0.
+* The written flag of window bit 16 stuck at 1 only changes the leaving-bit
+  update of offset 16, and only while that bit holds a position at or past the
+  end of the wrap or a flag left from the previous wrap. The first happens at
+  least 48 positions after the track has passed its end entry, when it makes
+  no more decisions, and its scores are cleared at the next wrap start. The
+  second needs a usable bit within 9 cycles of the wrap start, but a track
+  becomes active no sooner than *D*\ :sub:`min` + *H* - 4 = 416 cycles after
+  it.
+* ``report_errors`` of a track loaded in every cycle, instead of with
+  ``close_valid``, differs only in cycles without a report. The top's report
+  register takes it only with ``rep_valid``, so no counter or request sees
+  it. The change shows only at the partition's own ``rep_errors`` port.
+
+The miter files were scratch files and are not kept.

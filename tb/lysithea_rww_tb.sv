@@ -1264,6 +1264,77 @@ module lysithea_rww_tb;
     end
     head.clear();
     reg_write(ADDR_CLASSIFY, RESET_CLASSIFY);
+
+    window_edges();
+  endtask
+
+  // Acquisition at both ends of the offset range, and a track that finishes the wrap alone
+  task automatic window_edges();
+    int lead_bits;
+    $display("window edges: lock at offsets 1 and %0d, last track alone busy", offsets - 1);
+
+    // Track 2 sees its first bits at offset OFFSETS-1, before it is active, and then a gap up to
+    // set 1. Those bits are short of LOCK_TH once the first OFFSETS-1 are left out, so set 1 opens
+    // unlocked and is a dropout.
+    for (int t = 0; t < TRACKS; t++) reg_write(ADDR_DELAY + 12'(4 * t), (t == 1) ? 32'd1200 : 32'd600);
+    head.clear();
+    head.offset[1] = nominal - 1;
+    head.offset[2] = 1 - nominal;
+    lead_bits = 62;
+    head.add_event(2, head.cycle_of(2, lead_bits), EVENT_GAP, 680 - lead_bits, 0);
+    formatter.plan_lengths = '{700, 600, 600, 600};
+    reference.clear_statistics();
+    start_wrap(rng.next32(), 0);
+    wait (formatter.ended);
+    wait (fmt_valid === 1'b0);
+
+    // check STATUS while only track 1, with the longest delay, has reports left
+    wait_cycles(700);
+    for (int t = 0; t < TRACKS; t++) begin
+      if (reference.done[t] != (t != 1)) fail($sformatf("window edges: reference track %0d done %0d at the STATUS check", t, reference.done[t]));
+    end
+    check_status("track 1 alone busy");
+    finish_wrap("window edges");
+    check_requests_done("window edges");
+    check_counters("window edges");
+    if (reference.report_class[1][1] != CLASS_CLEAN) fail("window edges: reference classes set 1 of track 1 as not clean");
+    if (reference.report_class[2][1] != CLASS_DROPOUT) fail("window edges: reference classes set 1 of track 2 as not dropout");
+    if (reference.locks[2] != 1 || reference.losses_by_rule[2][2] + reference.losses_by_rule[2][3] != 0) fail("window edges: track 2 must lock once, after the gap");
+
+    // Lock above the middle of the range with FOLLOW_TH of 0, where the best offset ties S_A
+    reg_write(ADDR_LOCK, 32'h0000_1834);
+    for (int t = 0; t < TRACKS; t++) reg_write(ADDR_DELAY + 12'(4 * t), 32'd600);
+    head.clear();
+    head.offset[0] = 4 - nominal;
+    formatter.plan_lengths = '{700, 600};
+    reference.clear_statistics();
+    start_wrap(rng.next32(), 0);
+    finish_wrap("high offset, FOLLOW_TH of 0");
+    check_requests_done("high offset, FOLLOW_TH of 0");
+    check_counters("high offset, FOLLOW_TH of 0");
+    if (reference.locks[0] != 1 || reference.losses_by_rule[0][2] + reference.losses_by_rule[0][3] != 0) fail("high offset: track 0 must lock once and keep it");
+    if (reference.report_class[0][1] != CLASS_CLEAN) fail("high offset: reference classes set 1 of track 0 as not clean");
+
+    // With FOLLOW_TH of 0 the emptied window ties every score, so a gap of 74 to 80 positions holds
+    // two follows with no bit compared while the head steps. Both thresholds at 1023 keep the sets
+    // clean, so that their error counts reach the counter.
+    reg_write(ADDR_CLASSIFY, 32'h03FF_03FF);
+    head.clear();
+    for (int g = 0; g < 4; g++) begin
+      for (int t = 0; t < TRACKS; t++) begin
+        head.add_event(t, head.cycle_of(t, 900 + 600 * g), EVENT_GAP, 74 + 2 * g, 0);
+        head.add_event(t, head.cycle_of(t, 910 + 600 * g), EVENT_DRIFT, 0, (g % 2 == 0) ? -3 : -1);
+      end
+    end
+    formatter.plan_lengths = '{700, 600, 600, 600, 600};
+    reference.clear_statistics();
+    start_wrap(rng.next32(), 0);
+    finish_wrap("follows in a gap");
+    check_requests_done("follows in a gap");
+    check_counters("follows in a gap");
+    head.clear();
+    reg_write(ADDR_CLASSIFY, RESET_CLASSIFY);
+    reg_write(ADDR_LOCK, RESET_LOCK);
   endtask
 
   // Start an access and cut it with reset pulses a number of hclk edges after its address phase
@@ -1851,7 +1922,7 @@ module lysithea_rww_tb;
       "gaps": return 300.0;
       "ready": return 2000.0;
       "drift": return 800.0;
-      "edges": return 300.0;
+      "edges": return 450.0;
       "chan_reset": return 600.0;
       "ahb_reset": return 800.0;
       "both_resets": return 600.0;
