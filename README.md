@@ -32,7 +32,7 @@ the flow of commit c63974e, as recorded in [runs/](runs/index.rst).
 | channels between partitions | at most 30 um | 29.76 um | floorplan generator |
 | outline | about 1.4:1, less the corner | 3618.24 x 2583.0 um (1.401:1) | floorplan generator |
 | coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | `signoff --only coverage` |
-| mutants | 85% and 70% | 93.3% and 85% (5 survivors, being answered) | `signoff --only mutants` |
+| mutants | 85% and 70% of 30 and 20 | top 29 of 30 and 19 of 20, partition 28 of 30 and 19 of 20; every survivor has a test or a written proof that it changes no port | `signoff --only mutants`, [verification](doc/verification.rst) |
 | insertion delay, skew, IR drop, DRC, LVS, hold | see the specification | not measured yet | open |
 
 ## Status
