@@ -146,12 +146,15 @@ if {$shift} {
 }
 
 # Scan enable
-# Every mode holds it by case analysis. In the flow it is left free, so
-# that the shift paths into SCD are timed, and it gets the whole cycle,
-# because it settles long before a capture edge and its tree to every scan
-# flop must not pull the placement.
+# Every sign-off mode holds it by case analysis. In the flow it is left
+# free, so that the shift paths into SCD are timed and get hold repair.
 if {$mode eq "flow"} {
     set_input_delay {*}$channel_scan 0.000 [get_ports scan_en]
+    # Bound scan_en to SCE by the shift cycle, not the channel cycle
+    # It only switches between shift and capture. In shift the tester takes
+    # 10 ns of the 40 ns cycle, which leaves 30 ns to every SCE pin, the
+    # partitions' 20 ns from their own pins included.
+    set_max_delay 30.000 -ignore_clock_latency -from [get_ports scan_en]
 } elseif {!$shift} {
     set_input_delay {*}$channel_scan -max 3.500 [get_ports scan_en]
     set_input_delay {*}$channel_scan -min 0.400 [get_ports scan_en]

@@ -109,12 +109,15 @@ if {$mode eq "scan_shift"} {
 }
 
 # Scan enable
-# Every mode holds it by case analysis. In the flow it is left free, so
-# that the shift paths into SCD are timed, and it gets the whole cycle,
-# because it settles long before a capture edge and its tree to every scan
-# flop must not pull the placement.
+# Every sign-off mode holds it by case analysis. In the flow it is left
+# free, so that the shift paths into SCD are timed and get hold repair.
 if {$mode eq "flow"} {
     set_input_delay {*}$budget 0.000 [get_ports scan_en]
+    # Bound scan_en to SCE by the shift cycle, not the channel cycle
+    # It only switches between shift and capture, with a 40 ns shift clock
+    # of which the partition keeps 20 ns, as for the chain ends. The top
+    # bounds the whole path from its port.
+    set_max_delay 20.000 -ignore_clock_latency -from [get_ports scan_en]
 } else {
     set_input_delay {*}$budget -max 5.000 [get_ports scan_en]
     set_input_delay {*}$budget -min 0.100 [get_ports scan_en]

@@ -621,9 +621,15 @@ it.
 Inside a partition the four track SRAMs are stacked in one column, all
 mirrored about the x axis so that their pins face north. Each SRAM has its
 track's band of logic directly above its pins, from south to north SRAM 0,
-band 0, up to SRAM 3, band 3. Band 3 also holds the shared write logic and
-faces the north edge, where all pins to the top lie. Each SRAM has a halo of
-20 um on its pin edge and 10 um on its other edges. A strip beside the SRAMs,
+band 0, up to SRAM 3, band 3. Band 3 faces the north edge, where all pins to
+the top lie, and holds the partition's own input and output registers. The
+shared write packer lies in band 2, because band 3 cannot hold it beside track
+3, and from band 2 the nets that must pass SRAMs 2 and 3 are balanced. Band
+heights follow the logic of each band, so every band is filled alike. Metal2
+and Metal4, the vertical layers, have no tracks over an SRAM, so each track's
+logic is fenced into its band during global placement, and the strip beside
+SRAMs 1 to 3 carries only routes. Each SRAM has a halo of 20 um on its pin
+edge and 10 um on its other edges. A strip beside the SRAMs,
 at least 75 um wide, carries the detector inputs and the clock spine north to
 the bands. Starting utilization is standard-cell area after scan insertion
 over the core area less the SRAMs and their halos, 52%. Partitions route on

@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -28,6 +29,7 @@ STRAP_WIDTH = 2.2
 STRAP_OFFSET = 3.0
 KEEP_OUT_GAP = 20.0
 PIN_LAYER = "Metal4"
+WRITE_BAND = 2
 PIN_SIZE = (0.28, 0.56)
 
 # Derivation of the outline
@@ -57,6 +59,17 @@ PIN_SIZE = (0.28, 0.56)
 # 3.78 um row. The width plus one channel is a whole number of TopMetal1
 # strap pitches near 75.6 um, so that one top grid continues the straps of
 # all four partitions.
+#
+# The bands share the core height left by the SRAMs and their halos in
+# proportion to their logic, so that every band is filled alike:
+#
+#     band height = band cell area / total cell area * sum of band heights
+#
+# Band t holds track t. The write packer feeds all four tracks and goes to
+# band 2, which the rule makes taller. From there its nets past SRAM 3 (the
+# north inputs and track 3) and past SRAM 2 (tracks 0 and 1) are about as
+# many, which keeps both within the strip's vertical routes. Band 3 also
+# holds the partition's own registers at the north edge.
 
 
 def width_for(strip, sram_width):
@@ -111,11 +124,42 @@ def outline(cell_area, sram_width, sram_height):
     }
 
 
-def sram_origins(shape):
-    """Lower-left corners of the SRAMs, SRAM 0 at the south, each at the bottom of its quarter."""
+def band_areas(stat_report):
+    """Cell area after scan, without buffers, of the logic of each band."""
+    areas = views.cell_areas()
+    bands = [0.0] * TRACKS
+    section = None
+    for line in pathlib.Path(stat_report).read_text().splitlines():
+        header = re.match(r"=== (.+) ===$", line)
+        if header:
+            section = header.group(1)
+            continue
+        found = re.match(r"\s+(\d+)\s+\S+\s+(sg13g2_\w+)\s*$", line)
+        if not found or section in (None, "design hierarchy") or re.match(r"sg13g2_buf_\d+$", found.group(2)):
+            continue
+        cell = views.SCAN_TWIN.get(found.group(2), found.group(2))
+        track = re.search(r"g_track\[(\d+)\]", section)
+        if track:
+            band = int(track.group(1))
+        elif "write_packer" in section:
+            band = WRITE_BAND
+        else:
+            band = TRACKS - 1
+        bands[band] += int(found.group(1)) * areas[cell]
+    return bands
+
+
+def sram_origins(shape, bands):
+    """Lower-left corners of the SRAMs, SRAM 0 at the south, with band heights by their logic."""
     x = shape["strip_um"] + HALO
-    quarter = shape["core_height_um"] / TRACKS
-    return [(x, views.snap_up(CORE_MARGIN + track * quarter + HALO, views.ROW_HEIGHT)) for track in range(TRACKS)]
+    first = views.snap_up(CORE_MARGIN + HALO, views.ROW_HEIGHT)
+    core_top = CORE_MARGIN + shape["core_height_um"]
+    space = core_top - first - TRACKS * (shape["sram_height_um"] + PIN_HALO) - (TRACKS - 1) * HALO
+    origins = [(x, first)]
+    for band in bands[:-1]:
+        below = origins[-1][1] + shape["sram_height_um"] + PIN_HALO + space * band / sum(bands) + HALO
+        origins.append((x, views.snap_up(below, views.ROW_HEIGHT)))
+    return origins
 
 
 def spread(names, low, high, grid=views.SITE_WIDTH, least=3 * views.SITE_WIDTH):
@@ -181,9 +225,14 @@ def tcl(shape, origins, south, north):
         "}",
         "",
         f"# Block the halos, {PIN_HALO:g} um on the pin edge and {HALO:g} um elsewhere",
+        "# The strip beside SRAMs 1 to 3 is blocked too. It carries every route",
+        "# past them, since Metal2 and Metal4 have no tracks over an SRAM.",
         "foreach name $rams {",
         "    set box [[$block findInst $name] getBBox]",
         f"    set west [expr {{[$box xMin] - round({HALO} * $dbu)}}]",
+        "    if {$name ne [lindex $rams 0]} {",
+        "        set west [[$block getCoreArea] xMin]",
+        "    }",
         f"    set south [expr {{[$box yMin] - round({HALO} * $dbu)}}]",
         f"    set east [expr {{[$box xMax] + round({HALO} * $dbu)}}]",
         f"    set north [expr {{[$box yMax] + round({PIN_HALO} * $dbu)}}]",
@@ -211,12 +260,14 @@ def main():
     figures = views.cell_figures(args.stat, "rww_quad")
     sram_width, sram_height = views.macro_size(SRAM)
     shape = outline(figures["cell_area_after_scan_um2"], sram_width, sram_height)
-    origins = sram_origins(shape)
+    bands = band_areas(args.stat)
+    origins = sram_origins(shape, bands)
     south, north = pins(netlist.ports(args.netlist, "rww_quad"), shape)
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    record = {"synthesis": figures, "outline": shape, "srams": origins,
+    record = {"synthesis": figures, "outline": shape, "band_areas_um2": [round(band, 1) for band in bands],
+              "srams": origins,
               "south_pins": south, "north_pins": north}
     (out / "outline.json").write_text(json.dumps(record, indent=2) + "\n")
     width, height = shape["width_um"], shape["height_um"]

@@ -1,4 +1,4 @@
-# Physical flow of both levels through global placement
+# Physical flow of both levels
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -52,16 +52,21 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: FORCE quad-synth quad-floorplan quad-place quad-abstract top-synth top-floorplan top-place \
-    quad-report top-report check-floorplan check-flow early-quad early-top
+.PHONY: FORCE quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-final quad-abstract \
+    top-synth top-floorplan top-place quad-report top-report check-floorplan check-flow early-quad early-top
 FORCE:
 
 $(QUAD_WORK)/stamps/%: FORCE
 	$(call stamp,$@,$(QUAD_INPUTS) $(QUAD_STAMP_$*))
 QUAD_STAMP_synth = $(SYNTH_INPUTS) $(QUAD_RTL)
 QUAD_STAMP_floorplan = $(FLOORPLAN_INPUTS) $(PROJECT_DIR)/flow/rww_quad/pdn.tcl
-QUAD_STAMP_place = $(PLACE_INPUTS)
+QUAD_STAMP_place = $(PLACE_INPUTS) $(addprefix $(PROJECT_DIR)/flow/scripts/,band_regions.tcl band_release.tcl)
 QUAD_STAMP_abstract = $(PROJECT_DIR)/flow/scripts/write_abstract.tcl
+QUAD_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/rww_quad/route.mk
+QUAD_STAMP_cts = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/scripts/strip_routing.tcl
+QUAD_STAMP_route = $(QUAD_BACKEND)
+QUAD_STAMP_final = $(QUAD_BACKEND)
 
 $(TOP_WORK)/stamps/%: FORCE
 	$(call stamp,$@,$(TOP_INPUTS) $(TOP_STAMP_$*))
@@ -85,6 +90,24 @@ $(QUAD_RESULTS)/2_floorplan.odb: $(QUAD_RESULTS)/1_synth.odb $(QUAD_WORK)/stamps
 
 $(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/2_floorplan.odb $(QUAD_WORK)/stamps/place
 	$(ORFS_QUAD) do-place
+
+# Clock tree, routing and GDS of the partition
+quad-cts: $(QUAD_RESULTS)/4_cts.odb
+quad-grt: $(QUAD_RESULTS)/5_1_grt.odb
+quad-route: $(QUAD_RESULTS)/5_route.odb
+quad-final: $(QUAD_RESULTS)/6_final.gds
+
+$(QUAD_RESULTS)/4_cts.odb: $(QUAD_RESULTS)/3_place.odb $(QUAD_WORK)/stamps/cts
+	$(ORFS_QUAD) do-cts
+
+$(QUAD_RESULTS)/5_1_grt.odb: $(QUAD_RESULTS)/4_cts.odb $(QUAD_WORK)/stamps/grt
+	$(ORFS_QUAD) do-5_1_grt
+
+$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_1_grt.odb $(QUAD_WORK)/stamps/route
+	$(ORFS_QUAD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb $(QUAD_WORK)/stamps/final
+	$(ORFS_QUAD) do-finish do-gds
 
 # Timing views are written one corner a session, since a session with
 # several corners gives every view the slow clock to output

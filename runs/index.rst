@@ -53,3 +53,48 @@ area after placement or routing, without the macros.
      - 0
      -
      - 286,848
+   * - :doc:`03_quad_band_regions` (no fences)
+     - ``rww_quad``
+     - placement
+     - -0.20
+     - -0.26
+     - -1.40
+     - 2,675
+     -
+     - 716,940
+   * - :doc:`03_quad_band_regions` (bands by content)
+     - ``rww_quad``
+     - placement
+     - +0.97
+     - 0.00
+     - -1.37
+     - 341
+     -
+     - 716,247
+   * - :doc:`04_scan_enable_bound`
+     - ``lysithea_rww``
+     - placement
+     - +0.16
+     - 0.00
+     -
+     -
+     -
+     -
+   * - :doc:`05_quad_clock_tree`
+     - ``rww_quad``
+     - clock tree
+     - 0.00
+     - 0.00
+     - -0.06
+     -
+     -
+     - 817,433
+   * - :doc:`06_quad_global_route`
+     - ``rww_quad``
+     - global route
+     - -0.13
+     - -1.06
+     - -0.40
+     - 729
+     -
+     -

@@ -22,7 +22,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
+# Each track is fenced into its band for global placement only.
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/band_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/band_release.tcl
 
 # Scan chains: clock root and its chain numbers
 export SCAN_DOMAINS = clk 0,1,2,3
+
+# Clock tree and routing, hashed only into their own stages
+include $(PROJECT_DIR)/flow/rww_quad/route.mk
