@@ -90,3 +90,24 @@ is still to be built by script, and the detector budgets then to be checked
 again. The skew figure is the spread of all sink arrivals, clock gates and
 SRAMs included, not the skew between the port registers that sign-off
 measures.
+
+Clock table
+-----------
+
+``scripts/clock_table.py rww_quad build/rww_quad/results/ihp-sg13g2/rww_quad/base/4_cts.odb``
+timed the same tree in one session per mode and corner, with placement
+parasitics, from the partition's clock pin to every register and SRAM clock
+pin (the eight tied BIST clock pins of the SRAMs left out)::
+
+    mode corner clock pins latency_min_ns latency_max_ns spread_ns
+    func_full slow clk_chan 5619 1.212 2.224 1.012
+    func_full fast clk_chan 5619 0.528 0.975 0.447
+    func_slow slow clk_chan 5619 1.212 2.224 1.012
+    func_slow fast clk_chan 5619 0.528 0.975 0.447
+    scan_shift slow scan_clk 5619 1.212 2.224 1.012
+    scan_shift fast scan_clk 5619 0.528 0.975 0.447
+
+It counts from the clock port without the driving cell and with estimated
+wires, so its figures sit below the tree builder's own report above. The
+spread of 1.012 ns is over the 0.7 ns limit in every mode, and the spine down
+the strip is the planned cure.

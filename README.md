@@ -13,9 +13,10 @@ more SRAMs).
 ![Placed top: four partitions along the south edge, the top strip along the north edge, the monitor keep-out at the north-east corner](runs/images/lysithea_rww_placed.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed on their designed floorplans. Clock trees, routing, GDS and the whole
-sign-off run are open. The figures below come from commit 9f1485f (RTL) with
-the flow of commit c63974e, as recorded in [runs/](runs/index.rst).
+placed on their designed floorplans, and the partition has a first clock tree
+and a global-route trial. Routing, GDS and the whole sign-off run are open.
+Bench and mutant figures come from commit 7a79afb. Flow figures come from the
+runs recorded in [runs/](runs/index.rst), each of which names its commit.
 
 ## Targets and results
 
@@ -27,13 +28,16 @@ the flow of commit c63974e, as recorded in [runs/](runs/index.rst).
 | phases at `clk_chan` | at least 4.3 ns | 4.340 ns | same, RTL only |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 39,920 cells at `OFFSETS` = 24 | [first synthesis](runs/01_first_synthesis.rst) |
 | top size | about 11,000 cells | 13,148 cells | same |
-| setup at 8.680 ns, slow corner, placed | within 5% of the period (-0.43 ns) | -0.11 ns partition, -1.36 ns top (flow mode, `scan_en` only; +0.16 ns on functional paths) | [first placement](runs/02_first_placement.rst) |
+| setup at 8.680 ns, slow corner, placed | within 5% of the period (-0.43 ns) | +0.97 ns partition, +0.16 ns top | [bands](runs/03_quad_band_regions.rst), [scan enable](runs/04_scan_enable_bound.rst) |
+| setup, partition, on global routes after the tree | met at sign-off | -0.13 ns (TNS -1.06 ns), hold -0.24 ns fast | [global route](runs/06_quad_global_route.rst) |
+| global-route overflow, partition | none | 729 (Metal4 687), over SRAMs 1 to 3 | same |
+| insertion delay and skew | at most 5.1 ns, 0.7 ns on `clk_chan` | partition alone 1.212 to 2.224 ns from its pin, spread 1.012 ns (stock tree) | [clock tree](runs/05_quad_clock_tree.rst) |
 | starting utilization, partition | 52% | 51.97% | floorplan generator |
 | channels between partitions | at most 30 um | 29.76 um | floorplan generator |
 | outline | about 1.4:1, less the corner | 3618.24 x 2583.0 um (1.401:1) | floorplan generator |
 | coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | `signoff --only coverage` |
 | mutants | 85% and 70% of 30 and 20 | top 29 of 30 and 19 of 20, partition 28 of 30 and 19 of 20; every survivor has a test or a written proof that it changes no port | `signoff --only mutants`, [verification](doc/verification.rst) |
-| insertion delay, skew, IR drop, DRC, LVS, hold | see the specification | not measured yet | open |
+| IR drop, DRC, LVS, routed hold, the top's tree | see the specification | not measured yet | open |
 
 ## Status
 
@@ -51,17 +55,20 @@ Closed:
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The partition's global route overflows by 2,121 over its SRAMs, because cells
-  of one track are placed on both sides of an SRAM.
-- Clock trees, routing, GDS, hand-off views (`make handoff` is not written yet)
-  and the whole sign-off run of both levels.
+- The partition's global route still overflows by 729 after its clock tree,
+  on about 23 nets (clock branches among them) that cross SRAMs 1 to 3 on
+  Metal4. The planned clock spine down the side strip is not built, and the
+  stock tree's spread of 1.012 ns is over the 0.7 ns skew limit.
+- Detailed routing, GDS, the top's clock tree, hand-off views (`make handoff`
+  is not written yet) and the whole sign-off run of both levels.
 - The rate mux's synchronizers take two foreign signals each, which the
   crossing check will not accept as they stand.
 - The partition is 2.2 times its cell estimate even at the smallest legal
   `OFFSETS`.
-- The rate-switch simulation on the final netlist, flat timing, the clock
-  table, IR drop per level and the TopMetal2 check, which all need the routed
-  databases.
+- The rate-switch simulation on the final netlist, flat timing, IR drop per
+  level, and the clock table and TopMetal2 check on final layouts. The last two
+  scripts exist (`scripts/clock_table.py`, `scripts/check_topmetal2.py`) and
+  wait for routed databases and GDS.
 
 ## Using it
 
