@@ -9,9 +9,10 @@ paths around it.
 Views
 -----
 
-``make handoff`` writes the hand-off views of both levels into
-``build/handoff``. They are built from the committed sources and are never
-committed themselves.
+The hand-off views of both levels are listed below. They are built from the
+committed sources into ``build/handoff`` and are never committed. Note that
+the target that writes them, ``make handoff``, needs the routed levels and is
+not written yet, so none of these views exists today.
 
 .. list-table::
    :header-rows: 1
