@@ -7,6 +7,7 @@
     "rtl/quad/rww_lock_tracker.sv",
     "rtl/quad/rww_detector.sv",
     "rtl/quad/rww_read_control.sv",
+    "rtl/quad/rww_track_write.sv",
     "rtl/quad/rww_track.sv",
     "rtl/quad/rww_write_packer.sv",
     "rtl/quad/rww_quad.sv"

@@ -60,9 +60,10 @@ exactly once each.
 Write packer and buffer control
 -------------------------------
 
-The write packer of each partition packs the 32 written bits of a word per
-track and writes them through port A of the track buffer, a two-port 512x32
-SRAM (``RM_IHPSG13_2P_512x32_c2_bm_bist``). Word *w* holds positions 32\ *w*
+Each track packs the 32 written bits of a word at the bit position that the
+partition's write packer gives, and the packer's write enable and address
+write the word through port A of the track buffer, a two-port 512x32 SRAM
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``). Word *w* holds positions 32\ *w*
 to 32\ *w*\ +31 at address *w* modulo 512, bit *i* at position 32\ *w*\ +\ *i*.
 The buffer keeps the last 16,384 written bits of each track.
 
@@ -77,8 +78,10 @@ of the partition. An entry holds the position at which a set starts, the full
 16-bit tag of that set, and an end flag. An entry is pushed at the start of
 every set and, with the end flag set and no tag, at the end of the wrap. The
 rules above keep at most 32 entries in use. Each track reads the FIFO through
-its own pointer, which advances only when the track passes the entry. The FIFO
-and all pointers are cleared at the start of a wrap.
+its own pointer, which advances only when the track passes the entry. The
+packer reads the entry of one track per cycle in turn, and each track takes the
+read in its turn into its own boundary registers. The FIFO and all pointers are
+cleared at the start of a wrap.
 
 Verify side
 -----------
@@ -624,7 +627,12 @@ track's band of logic directly above its pins, from south to north SRAM 0,
 band 0, up to SRAM 3, band 3. Band 3 faces the north edge, where all pins to
 the top lie, and holds the partition's own input and output registers. The
 shared write packer lies in band 2, because band 3 cannot hold it beside track
-3, and from band 2 the nets that must pass SRAMs 2 and 3 are balanced. Band
+3, and from band 2 the nets that must pass SRAMs 2 and 3 are balanced. Each
+track packs its own write word and keeps its own boundary registers, so the
+nets between bands are the written bit of each track and the packer's shared
+controls and boundary read, rather than a word and a boundary entry per
+track. Every net between two bands has a repeater at the strip end of each band
+it reaches. Band
 heights follow the logic of each band, so every band is filled alike. Metal2
 and Metal4, the vertical layers, have no tracks over an SRAM, so each track's
 logic is fenced into its band during global placement, and the strip beside

@@ -211,4 +211,15 @@ The other three change nothing at the top's ports.
   register takes it only with ``rep_valid``, so no counter or request sees
   it. The change shows only at the partition's own ``rep_errors`` port.
 
+After each track came to pack its own write word (``rww_track_write``),
+``signoff run signoff/rww_quad.toml --only lock,design,bench,coverage,mutants``
+on the new RTL caught 28 of 30 mutants over all modules (93.3%) and every
+mutant in control logic, with 100% of lines and 99.5% of branches covered. One survivor is the settle counter above. The other, bit 31 of a
+track's word register stuck at 0 where the register is copied into the write
+word of a partial last word, changes only a bit past the end of the wrap. A
+partial word is written only when the wrap stops with the bit position between
+1 and 31, so its bit 31 never holds a written position, and the written flag
+that the window keeps for each bit stops the correlator and the detector from
+reading it. This survivor was argued from the RTL and not proven by a miter.
+
 The miter files were scratch files and are not kept.

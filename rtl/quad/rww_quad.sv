@@ -55,13 +55,15 @@ module rww_quad #(
   logic [14:0]  end_position;
   logic         write_enable;
   logic [8:0]   write_address;
-  logic [127:0] write_data;
+  logic [4:0]   pack_position;
+  logic         word_full;
   logic [23:0]  boundary_pointers;
-  logic [3:0]   boundary_valid;
-  logic [59:0]  boundary_position;
-  logic [63:0]  boundary_tag;
-  logic [3:0]   boundary_end;
-  logic [23:0]  boundary_slots;
+  logic         read_valid;
+  logic [14:0]  read_position;
+  logic [15:0]  read_tag;
+  logic         read_end;
+  logic [5:0]   read_slot;
+  logic [1:0]   read_track;
 
   logic [3:0]   report_valid;
   logic [7:0]   report_class;
@@ -101,7 +103,6 @@ module rww_quad #(
   rww_write_packer u_write_packer (
     .clk               (clk),
     .rst_n               (reset_n),
-    .written_bits      (written_bits),
     .written_valid     (written_valid),
     .written_tag       (written_tag),
     .boundary_pointers (boundary_pointers),
@@ -110,18 +111,21 @@ module rww_quad #(
     .end_position      (end_position),
     .write_enable      (write_enable),
     .write_address     (write_address),
-    .write_data        (write_data),
-    .boundary_valid    (boundary_valid),
-    .boundary_position (boundary_position),
-    .boundary_tag      (boundary_tag),
-    .boundary_end      (boundary_end),
-    .boundary_slots    (boundary_slots)
+    .pack_position     (pack_position),
+    .word_full         (word_full),
+    .read_valid        (read_valid),
+    .read_position     (read_position),
+    .read_tag          (read_tag),
+    .read_end          (read_end),
+    .read_slot         (read_slot),
+    .read_track        (read_track)
   );
 
   // Tracks
   for (genvar track = 0; track < 4; track++) begin : g_track
     rww_track #(
-      .OFFSETS (OFFSETS)
+      .OFFSETS (OFFSETS),
+      .TRACK   (2'(track))
     ) u_track (
       .clk               (clk),
       .rst_n               (reset_n),
@@ -139,12 +143,16 @@ module rww_quad #(
       .verify_dropout    (verify_dropout[track]),
       .write_enable      (write_enable),
       .write_address     (write_address),
-      .write_data        (write_data[track*32+:32]),
-      .boundary_valid    (boundary_valid[track]),
-      .boundary_position (boundary_position[track*15+:15]),
-      .boundary_tag      (boundary_tag[track*16+:16]),
-      .boundary_end      (boundary_end[track]),
-      .boundary_slot     (boundary_slots[track*6+:6]),
+      .written_bit       (written_bits[track]),
+      .written_valid     (written_valid),
+      .pack_position     (pack_position),
+      .word_full         (word_full),
+      .read_valid        (read_valid),
+      .read_position     (read_position),
+      .read_tag          (read_tag),
+      .read_end          (read_end),
+      .read_slot         (read_slot),
+      .read_track        (read_track),
       .boundary_pointer  (boundary_pointers[track*6+:6]),
       .report_valid      (report_valid[track]),
       .report_class      (report_class[track*2+:2]),

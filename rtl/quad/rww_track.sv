@@ -1,6 +1,7 @@
 // Verify channel of one track
 module rww_track #(
   parameter int  OFFSETS    = 24,
+  parameter logic [1:0] TRACK = 2'd0,
   localparam int INDEX_BITS = $clog2(OFFSETS)
 ) (
   input  logic        clk,
@@ -19,12 +20,16 @@ module rww_track #(
   input  logic        verify_dropout,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
-  input  logic [31:0] write_data,
-  input  logic        boundary_valid,
-  input  logic [14:0] boundary_position,
-  input  logic [15:0] boundary_tag,
-  input  logic        boundary_end,
-  input  logic [5:0]  boundary_slot,
+  input  logic        written_bit,
+  input  logic        written_valid,
+  input  logic [4:0]  pack_position,
+  input  logic        word_full,
+  input  logic        read_valid,
+  input  logic [14:0] read_position,
+  input  logic [15:0] read_tag,
+  input  logic        read_end,
+  input  logic [5:0]  read_slot,
+  input  logic [1:0]  read_track,
   output logic [5:0]  boundary_pointer,
   output logic        report_valid,
   output logic [1:0]  report_class,
@@ -67,8 +72,37 @@ module rww_track #(
   logic                   read_enable;
   logic [8:0]             read_address;
   logic [31:0]            read_data;
+  logic [31:0]            write_data;
+  logic                   boundary_valid;
+  logic [14:0]            boundary_position;
+  logic [15:0]            boundary_tag;
+  logic                   boundary_end;
+  logic [5:0]             boundary_slot;
 
   assign start_position = START_LAG - {1'b0, delay};
+
+  rww_track_write #(
+    .TRACK (TRACK)
+  ) u_write (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .written_bit       (written_bit),
+    .written_valid     (written_valid),
+    .pack_position     (pack_position),
+    .word_full         (word_full),
+    .read_valid        (read_valid),
+    .read_position     (read_position),
+    .read_tag          (read_tag),
+    .read_end          (read_end),
+    .read_slot         (read_slot),
+    .read_track        (read_track),
+    .write_data        (write_data),
+    .boundary_valid    (boundary_valid),
+    .boundary_position (boundary_position),
+    .boundary_tag      (boundary_tag),
+    .boundary_end      (boundary_end),
+    .boundary_slot     (boundary_slot)
+  );
 
   rww_track_ram u_ram (
     .clk           (clk),

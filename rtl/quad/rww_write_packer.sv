@@ -2,7 +2,6 @@
 module rww_write_packer (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic [3:0]    written_bits,
   input  logic          written_valid,
   input  logic [15:0]   written_tag,
   input  logic [23:0]   boundary_pointers,
@@ -11,12 +10,14 @@ module rww_write_packer (
   output logic [14:0]   end_position,
   output logic          write_enable,
   output logic [8:0]    write_address,
-  output logic [127:0]  write_data,
-  output logic [3:0]    boundary_valid,
-  output logic [59:0]   boundary_position,
-  output logic [63:0]   boundary_tag,
-  output logic [3:0]    boundary_end,
-  output logic [23:0]   boundary_slots
+  output logic [4:0]    pack_position,
+  output logic          word_full,
+  output logic          read_valid,
+  output logic [14:0]   read_position,
+  output logic [15:0]   read_tag,
+  output logic          read_end,
+  output logic [5:0]    read_slot,
+  output logic [1:0]    read_track
 );
 
   logic         valid_before;
@@ -26,8 +27,6 @@ module rww_write_packer (
   logic         set_start;
   logic [14:0]  write_position;
   logic [14:0]  position;
-  logic [31:0]  word_bits [4];
-  logic         word_full;
   logic         word_partial;
 
   logic [14:0]  entry_position [32];
@@ -39,12 +38,6 @@ module rww_write_packer (
   logic [1:0]   read_turn;
   logic [5:0]   read_pointer;
   logic [1:0]   read_pointer_track;
-  logic [14:0]  read_position;
-  logic [15:0]  read_tag;
-  logic         read_end;
-  logic         read_valid;
-  logic [5:0]   read_slot;
-  logic [1:0]   read_track;
 
   // Wrap start, wrap end and set start
   assign starting = written_valid && !valid_before;
@@ -86,16 +79,9 @@ module rww_write_packer (
     end
   end
 
-  // Pack 32 bits per track
-  for (genvar track = 0; track < 4; track++) begin : g_pack
-    always_ff @(posedge clk) begin
-      if (written_valid) begin
-        word_bits[track][position[4:0]] <= written_bits[track];
-      end
-    end
-  end
-
   // Write every full word, and the partial last word at the wrap end
+  // Each track packs its own word from the bit position given here.
+  assign pack_position = position[4:0];
   assign word_full = written_valid && (position[4:0] == 5'd31);
   assign word_partial = stopping && (write_position[4:0] != 5'd0);
 
@@ -112,16 +98,6 @@ module rww_write_packer (
       write_address <= position[13:5];
     end else begin
       write_address <= write_position[13:5];
-    end
-  end
-
-  for (genvar track = 0; track < 4; track++) begin : g_data
-    always_ff @(posedge clk) begin
-      if (word_full) begin
-        write_data[track*32+:32] <= {written_bits[track], word_bits[track][30:0]};
-      end else begin
-        write_data[track*32+:32] <= word_bits[track];
-      end
     end
   end
 
@@ -148,6 +124,7 @@ module rww_write_packer (
   end
 
   // Read one track's entry per cycle, in turn, from a registered pointer.
+  // Each track takes the read in its turn.
   // A track sees its new entry up to 6 cycles after its pointer moves, which
   // the 512-bit set length covers, and checks the slot of the entry it got.
   always_ff @(posedge clk) begin
@@ -170,25 +147,6 @@ module rww_write_packer (
     read_valid <= read_pointer != fill_pointer;
     read_slot <= read_pointer;
     read_track <= read_pointer_track;
-  end
-
-  for (genvar track = 0; track < 4; track++) begin : g_read
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        boundary_valid[track] <= 1'b0;
-      end else if (read_track == 2'(track)) begin
-        boundary_valid[track] <= read_valid;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (read_track == 2'(track)) begin
-        boundary_position[track*15+:15] <= read_position;
-        boundary_tag[track*16+:16] <= read_tag;
-        boundary_end[track] <= read_end;
-        boundary_slots[track*6+:6] <= read_slot;
-      end
-    end
   end
 
 endmodule

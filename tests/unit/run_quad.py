@@ -17,6 +17,7 @@ RTL_FILES = [
     "rww_lock_tracker.sv",
     "rww_detector.sv",
     "rww_read_control.sv",
+    "rww_track_write.sv",
     "rww_track.sv",
     "rww_write_packer.sv",
     "rww_quad.sv",
