@@ -200,5 +200,12 @@ reason = "rate select written only between wraps; each source keeps a registered
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rate_mux/full_request_sync", "u_rate_mux/full_enable", "u_rate_mux/slow_request_sync", "u_rate_mux/slow_enable"]
-reason = "each source's request waits for the other source's enable and request to fall, through a synchronizer on its own clock"
+from = ["u_rate_mux/full_request_sync", "u_rate_mux/slow_request_sync"]
+gated_by = ["u_rate_mux/full_enable", "u_rate_mux/slow_enable"]
+reason = "each source's request waits for the other source's synchronized request to fall, through a synchronizer on its own clock; the other source's gate enable, which is the clock mux's select for that source, also holds it off"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rate_mux/full_enable", "u_rate_mux/slow_enable"]
+to = ["u_rate_mux/u_slow_sync/stage_meta", "u_rate_mux/u_full_sync/stage_meta"]
+reason = "the other source's gate enable holds a request off beside its synchronized request; both come from the other source's clock on opposite edges (request on the rising, enable on the falling edge) and never move in opposite directions at one edge, so the AND ahead of the first stage cannot glitch; the rate-switch simulation measures every clk_chan phase"
