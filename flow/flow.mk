@@ -53,7 +53,7 @@ define stamp
 endef
 
 .PHONY: FORCE quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-final quad-abstract \
-    top-synth top-floorplan top-place quad-report top-report check-floorplan check-flow early-quad early-top
+    top-synth top-floorplan top-place top-cts top-grt top-route top-final quad-report top-report check-floorplan check-flow early-quad early-top
 FORCE:
 
 $(QUAD_WORK)/stamps/%: FORCE
@@ -63,8 +63,9 @@ QUAD_STAMP_floorplan = $(FLOORPLAN_INPUTS) $(PROJECT_DIR)/flow/rww_quad/pdn.tcl
 QUAD_STAMP_place = $(PLACE_INPUTS) $(addprefix $(PROJECT_DIR)/flow/scripts/,band_regions.tcl band_release.tcl)
 QUAD_STAMP_abstract = $(PROJECT_DIR)/flow/scripts/write_abstract.tcl
 QUAD_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/rww_quad/route.mk
-QUAD_STAMP_cts = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/scripts/strip_routing.tcl
+QUAD_STAMP_cts = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_spine.tcl post_cts.tcl)
+QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl \
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl strip_routing.tcl)
 QUAD_STAMP_route = $(QUAD_BACKEND)
 QUAD_STAMP_final = $(QUAD_BACKEND)
 
@@ -73,6 +74,11 @@ $(TOP_WORK)/stamps/%: FORCE
 TOP_STAMP_synth = $(SYNTH_INPUTS) $(TOP_RTL)
 TOP_STAMP_floorplan = $(FLOORPLAN_INPUTS) $(PROJECT_DIR)/floorplan/lysithea_rww.py $(PROJECT_DIR)/flow/lysithea_rww/pdn.tcl
 TOP_STAMP_place = $(PLACE_INPUTS)
+TOP_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/lysithea_rww/route.mk
+TOP_STAMP_cts = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,top_clock.tcl top_post_cts.tcl port_registers.tcl)
+TOP_STAMP_grt = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/load_diodes.tcl
+TOP_STAMP_route = $(TOP_BACKEND)
+TOP_STAMP_final = $(TOP_BACKEND)
 
 # Partition
 quad-synth: $(QUAD_RESULTS)/1_synth.odb
@@ -111,12 +117,18 @@ $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb $(QUAD_WORK)/stamps/fin
 
 # Timing views are written one corner a session, since a session with
 # several corners gives every view the slow clock to output
-$(QUAD_VIEWS)/rww_quad.lef: $(QUAD_RESULTS)/3_place.odb $(QUAD_WORK)/stamps/abstract
+QUAD_ABSTRACT_SOURCE ?= $(QUAD_RESULTS)/6_final.odb
+QUAD_ABSTRACT_SPEF ?= $(QUAD_RESULTS)/6_final.spef
+QUAD_ABSTRACT_TREE ?= 1
+$(QUAD_VIEWS)/rww_quad.lef: $(QUAD_ABSTRACT_SOURCE) $(QUAD_WORK)/stamps/abstract
 	@mkdir -p $(QUAD_VIEWS)
 	for corner in slow fast typ; do \
-	    $(ORFS_QUAD) CORNERS=$$corner ABSTRACT_DIR=$(QUAD_VIEWS) run \
+	    $(ORFS_QUAD) CORNERS=$$corner ABSTRACT_DIR=$(QUAD_VIEWS) ABSTRACT_SOURCE_DB=$(QUAD_ABSTRACT_SOURCE) \
+	        ABSTRACT_SPEF=$(QUAD_ABSTRACT_SPEF) ABSTRACT_TREE=$(QUAD_ABSTRACT_TREE) run \
 	        RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
+
+$(QUAD_RESULTS)/6_final.odb: $(QUAD_RESULTS)/6_final.gds
 
 # Top
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -134,6 +146,24 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/stamps/fl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/stamps/place
 	$(ORFS_TOP) do-place
+
+# Clock tree, routing and GDS of the top
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/stamps/cts
+	$(ORFS_TOP) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/stamps/grt
+	$(ORFS_TOP) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/route
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/final
+	$(ORFS_TOP) do-finish do-gds
 
 # Timing and congestion of the placed levels
 quad-report: $(QUAD_RESULTS)/3_place.odb

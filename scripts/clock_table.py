@@ -43,7 +43,7 @@ for mode in MODES:
         print(f"clock_table: {level} {mode} {corner}", flush=True)
         env = dict(os.environ, CLOCK_DB=database, CLOCK_SDC=str(ROOT / "constraints" / f"{level}.sdc"),
                    CLOCK_MODE=mode, CLOCK_CORNER=corner, CLOCK_LIBS=libraries(level, corner),
-                   CLOCK_SPEF=spefs.get(corner, ""), CLOCK_OUT=str(out))
+                   CLOCK_SPEF=spefs.get(corner, ""), CLOCK_OUT=str(out), CLOCK_RC=str(PLATFORM.parent / "setRC.tcl"))
         result = subprocess.run(["openroad", "-no_splash", "-exit", str(ROOT / "scripts/clock_table.tcl")],
                                 env=env, capture_output=True, text=True, timeout=1200)
         if result.returncode != 0:

@@ -3,7 +3,7 @@
 # one row per clock: mode, corner, clock, the number of clock pins, the
 # smallest and largest latency from the clock's source to a register clock
 # pin, and the spread between them. One session serves one mode and corner.
-# Environment: CLOCK_DB, CLOCK_SDC, CLOCK_MODE, CLOCK_CORNER, CLOCK_LIBS, CLOCK_SPEF (optional), CLOCK_OUT
+# Environment: CLOCK_DB, CLOCK_SDC, CLOCK_MODE, CLOCK_CORNER, CLOCK_LIBS, CLOCK_SPEF (optional), CLOCK_RC, CLOCK_OUT
 
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
@@ -35,6 +35,8 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
 } else {
+    # Estimate wires with the platform's layer resistance and capacitance
+    source $::env(CLOCK_RC)
     estimate_parasitics -placement
 }
 

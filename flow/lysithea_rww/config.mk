@@ -39,3 +39,4 @@ export PLACE_DENSITY = 0.55
 
 # Scan chains: clock root and its chain numbers
 export SCAN_DOMAINS = u_chan_test_mux/u_mux/u_cell/X 16,17 u_hclk_test_mux/u_mux/u_cell/X 18,19
+include $(PROJECT_DIR)/flow/lysithea_rww/route.mk

@@ -11,6 +11,9 @@ export VERILOG_FILES ?= $(shell $(PYTHON_EXE) $(PROJECT_DIR)/flow/scripts/design
 export SDC_FILE = $(PROJECT_DIR)/constraints/rww_quad.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
+# Keep the write packer a module of its own, so that its cells find band 2
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
 # Floorplan from the generator
 FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DIR)/outline.mk

@@ -5,14 +5,26 @@
 # no wider rule, because their routes past the SRAMs share the strip with
 # every other net. Timing is repaired after the tree by POST_CTS_TCL, once the
 # port budgets follow the tree.
+# Buffers 400 um apart cost a buffer's delay and little wire, where 100 um
+# apart put five buffers in a row on the way across a band.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -distance_between_buffers 100 -apply_ndr none
+    -distance_between_buffers 400 -apply_ndr none
+# A spine down the side strip feeds one buffer a band, and repeaters take
+# every signal between bands through the strip (flow/scripts/clock_spine.tcl).
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_spine.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 
+# Timing repair
+# Buffer removal would take the strip repeaters out again.
+export SKIP_BUFFER_REMOVAL = 1
+
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/strip_routing.tcl
+# Diodes at the input pins, and the strip's routing capacity
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^g_track\\?\[(\d+)} $name -> track]} {
         set group band_$track
-    } elseif {[string match u_write_packer/* $name]} {
+    } elseif {[string match {u_write_packer[/\\]*} $name]} {
         set group write_packer
     } elseif {[string first / $name] < 0 && ![string match verify_* $name]} {
         set group band_$last

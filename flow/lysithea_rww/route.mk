@@ -1,0 +1,29 @@
+# lysithea_rww clock tree and routing settings
+
+# Reports
+# The clock and scan test muxes select the clock ahead of the reference pin
+# of the port budgets, where the stage reports' report_checks -from never ends.
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Trunks, mux placement and the partition branches are built by
+# PRE_CTS_TCL. The tree builder makes only the trees of the top's own
+# registers and clock gates, and the top's tree is then delayed to meet the
+# partitions' registers before timing repair.
+# Buffers 400 um apart cost a buffer's delay and little wire, where 100 um
+# apart cost 1.3 ns per mm across the top strip.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -distance_between_buffers 400 -apply_ndr none
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_post_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export QUAD_LATENCY_FILE = $(QUAD_VIEWS)/rww_quad_latency_slow.txt
+
+# Fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Global route
+# Diodes beside the gates that the partitions drive
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/load_diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -1,0 +1,5 @@
+# rww_quad steps ahead of global routing
+
+set scripts [file join [file dirname [file normalize [info script]]] .. scripts]
+source [file join $scripts pin_diodes.tcl]
+source [file join $scripts strip_routing.tcl]
