@@ -188,3 +188,6 @@ early-quad: $(QUAD_RESULTS)/3_place.odb
 
 early-top: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/lysithea_rww.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD_DIR)/signoff/lysithea_rww.early
+
+# Flat timing and scan shift simulation
+include $(PROJECT_DIR)/flow/measure.mk

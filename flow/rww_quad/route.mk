@@ -1,5 +1,11 @@
 # rww_quad clock tree and routing settings
 
+# Reports
+# The clock gates' test enable is the scan_en input, which gates the clock
+# ahead of the reference pin of the port budgets, where the stage reports'
+# report_checks -from never ends.
+export SKIP_REPORT_METRICS = 1
+
 # Clock tree
 # The Liberty fanout limit of 8 binds the clock nets too. The clock nets get
 # no wider rule, because their routes past the SRAMs share the strip with

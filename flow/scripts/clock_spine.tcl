@@ -234,7 +234,7 @@ foreach net [$block getNets] {
         set from_north [expr {$driver_band > $band}]
         set location [spine_slot $bands $strip_west $strip_east $band $from_north $count]
         lassign $location x y
-        spine_buffer $net sg13g2_buf_4 $members $x $y strip_b${band}_$count strip_b${band}_$count
+        spine_buffer $net sg13g2_buf_4 $members $x $y strip_b${band}_$count strip_net_b${band}_$count
         incr repeaters
         set crossed 1
     }

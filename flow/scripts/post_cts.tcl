@@ -56,7 +56,7 @@ for {set round 0} {$round < 12} {incr round} {
         set box [$iterm getBBox]
         set name sram_clock_delay_$added
         set inst [odb::dbInst_create $block $master $name]
-        set out [odb::dbNet_create $block $name]
+        set out [odb::dbNet_create $block sram_clock_net_$added]
         $iterm disconnect
         $iterm connect $out
         [$inst findITerm A] connect $net

@@ -20,7 +20,7 @@ proc trunk_buffer {net master_name loads x y name} {
         error "top_clock: no master $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_net]
     if {$inst eq "NULL" || $out eq "NULL"} {
         error "top_clock: cannot create $name"
     }

@@ -66,7 +66,7 @@ proc balance_stage {names index} {
     set master [[ord::get_db] findMaster sg13g2_buf_4]
     set name clk_balance_$index
     set inst [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_net]
     foreach buffer $names {
         set held [$block findInst $buffer]
         $held setDoNotTouch 0
