@@ -23,3 +23,62 @@ images: $(TOP_RESULTS)/3_place.odb $(QUAD_VIEWS)/rww_quad.lef $(QUAD_RESULTS)/3_
 	    $(BUILD_DIR)/images/lysithea_rww_placed.def $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
 	    $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	    $(QUAD_VIEWS)/rww_quad.lef
+
+# Sign-off of both levels
+# Every stage runs at one thread count, so that a rebuild repeats the layout.
+SIGNOFF_THREADS ?= 8
+QUAD_SIGNOFF_OUT := $(BUILD_DIR)/signoff/rww_quad
+TOP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/lysithea_rww
+
+.PHONY: signoff measure clock-tables layout-checks
+signoff:
+	$(MAKE) NUM_CORES=$(SIGNOFF_THREADS) quad-final
+	signoff run signoff/rww_quad.toml
+	$(MAKE) NUM_CORES=$(SIGNOFF_THREADS) top-final
+	signoff run signoff/lysithea_rww.toml
+	$(MAKE) measure
+
+# The project's own measurements of the final layouts
+measure: clock-tables layout-checks flat-timing scan-sim switch-sim-netlist
+
+clock-tables:
+	@mkdir -p $(BUILD_DIR)/clock_table
+	$(PYTHON) scripts/clock_table.py rww_quad $(QUAD_RESULTS)/6_final.odb \
+	    $(QUAD_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(QUAD_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	    | tee $(BUILD_DIR)/clock_table/rww_quad.txt
+	$(PYTHON) scripts/clock_table.py lysithea_rww $(TOP_RESULTS)/6_final.odb \
+	    $(TOP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(TOP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	    | tee $(BUILD_DIR)/clock_table/lysithea_rww.txt
+
+layout-checks:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(QUAD_RESULTS)/6_final.gds rww_quad
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(TOP_RESULTS)/6_final.gds lysithea_rww \
+	    --keep-out $(TOP_WORK)/floorplan/outline.json
+	$(ORFS_QUAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	    CHECK_DATABASE=$(QUAD_RESULTS)/6_final.odb CHECK_OUTLINE=$(QUAD_WORK)/floorplan/outline.json
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	    CHECK_DATABASE=$(TOP_RESULTS)/6_final.odb CHECK_OUTLINE=$(TOP_WORK)/floorplan/outline.json
+
+# Hand-off views of the block, from the final layouts and the sign-off runs
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast
+
+.PHONY: handoff
+handoff:
+	@test -f $(TOP_SIGNOFF_OUT)/report.json || { echo "handoff: no sign-off run of lysithea_rww"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/lysithea_rww.gds
+	cp $(TOP_SIGNOFF_OUT)/layout/final.v $(HANDOFF_DIR)/lysithea_rww.v
+	cp $(QUAD_SIGNOFF_OUT)/layout/final.v $(HANDOFF_DIR)/rww_quad.v
+	for pair in $(HANDOFF_CORNERS); do \
+	    extraction=$${pair%%:*}; corner=$${pair##*:}; \
+	    cp $(TOP_SIGNOFF_OUT)/parasitics/$$extraction.spef $(HANDOFF_DIR)/lysithea_rww.$$corner.spef || exit 1; \
+	    cp $(QUAD_SIGNOFF_OUT)/parasitics/$$extraction.spef $(HANDOFF_DIR)/rww_quad.$$corner.spef || exit 1; \
+	    for mode in func_full func_slow scan_shift; do \
+	        $(ORFS_TOP) CORNERS=$$corner SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	            HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$extraction.spef run \
+	            RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_handoff.tcl \
+	            RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner || exit 1; \
+	    done; \
+	done
+	ls -l $(HANDOFF_DIR)

@@ -12,7 +12,11 @@ BLOCK_SLOW_VIEWS = $(QUAD_VIEWS)/rww_quad_slow.lib
 BLOCK_FAST_VIEWS = $(QUAD_VIEWS)/rww_quad_fast.lib
 BLOCK_TYP_VIEWS = $(QUAD_VIEWS)/rww_quad_typ.lib
 export ADDITIONAL_LEFS = $(QUAD_VIEWS)/rww_quad.lef
+QUAD_GDS ?= $(WORK_HOME)/../rww_quad/results/ihp-sg13g2/rww_quad/base/6_final.gds
 include $(PROJECT_DIR)/flow/common.mk
+
+# Merge the routed partition into the top's GDS
+export ADDITIONAL_GDS += $(QUAD_GDS)
 
 # Sources and constraints
 # The partition's module is read from its Liberty view as a black box.

@@ -27,9 +27,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export SKIP_BUFFER_REMOVAL = 1
 
 # Global route
-# Diodes at the input pins, and the strip's routing capacity
+# Diodes at the input pins, and the strip's routing capacity. Antennas are
+# repaired after detailed routing: the repair on global routes spent over 20
+# minutes in incremental maze routing after its first 389 diodes.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 # Fill
