@@ -9,10 +9,10 @@ paths around it.
 Views
 -----
 
-The hand-off views of both levels are listed below. They are built from the
-committed sources into ``build/handoff`` and are never committed. Note that
-the target that writes them, ``make handoff``, needs the routed levels and is
-not written yet, so none of these views exists today.
+The hand-off views of both levels are listed below. ``make handoff`` writes
+them into ``build/handoff`` from the final layouts and from the sign-off run
+of each level, which it needs first (``make signoff``). They are never
+committed.
 
 .. list-table::
    :header-rows: 1

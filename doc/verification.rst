@@ -220,6 +220,22 @@ word of a partial last word, changes only a bit past the end of the wrap. A
 partial word is written only when the wrap stops with the bit position between
 1 and 31, so its bit 31 never holds a written position, and the written flag
 that the window keeps for each bit stops the correlator and the detector from
-reading it. This survivor was argued from the RTL and not proven by a miter.
+reading it. Three narrower miters in SymbiYosys support this, and none
+covers the whole partition, whose legal inputs need about 900 cycles of depth:
+
+* The packer with the original and the mutated track write module, from
+  reset and with no assumption, writes the same value into every bit below the
+  wrap's end, and a partial word comes only with the wrap's end, an end
+  position between 1 and 31 and the end word's address (k-induction at depth
+  4 with z3, and ``abc pdr``). Sticking bit 0 instead fails at step 3.
+* ``rww_read_control`` never flags as written a position at or past the end,
+  so bit 31 of the end word is never flagged (k-induction at depth 6 with z3).
+  This holds only where the read front is at or behind the end when the wrap
+  ends, which the delay bounds of the specification give but which was
+  assumed, not proven.
+* Two copies of the correlator and detector whose window bits differ only
+  where the written flag is low keep every output and every register equal
+  (k-induction at depth 3 with z3, 24 offsets). Dropping the flag from one
+  error term of the detector gives a counterexample at step 4.
 
 The miter files were scratch files and are not kept.

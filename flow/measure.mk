@@ -37,7 +37,7 @@ ifeq ($(IDEAL_CLOCKS),1)
 FLAT_OPTIONS += --ideal-clocks
 endif
 
-.PHONY: flat-timing scan-sim
+.PHONY: flat-timing scan-sim switch-sim-netlist
 
 # Time the top with its four partitions flat, in every mode and corner
 flat-timing:
@@ -48,3 +48,18 @@ scan-sim:
 	$(PYTHON) $(PROJECT_DIR)/tests/scan/run_scan_shift.py --level rww_quad --quad-netlist $(QUAD_NETLIST)
 	$(PYTHON) $(PROJECT_DIR)/tests/scan/run_scan_shift.py --level lysithea_rww --top-netlist $(TOP_NETLIST) \
 	    --quad-netlist $(QUAD_NETLIST)
+
+# Run the rate-switch simulation on the top's netlist with the delays of each corner
+SWITCH_OUT := $(BUILD_DIR)/switch
+WRITE_SDF := timeout 3600 sta -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/write_sdf.tcl
+
+switch-sim-netlist:
+	@mkdir -p $(SWITCH_OUT)
+	SDF_LIBS="$(FLAT_SLOW_LIBS)" SDF_TOP_NETLIST=$(TOP_NETLIST) SDF_QUAD_NETLIST=$(QUAD_NETLIST) \
+	    SDF_TOP_SPEF=$(TOP_SPEF_SLOW) SDF_QUAD_SPEF=$(QUAD_SPEF_SLOW) \
+	    SDF_OUT=$(SWITCH_OUT)/lysithea_rww_slow.sdf $(WRITE_SDF)
+	bash $(PROJECT_DIR)/tests/clock/run_switch_sim.sh --netlist $(TOP_NETLIST) --sdf $(SWITCH_OUT)/lysithea_rww_slow.sdf
+	SDF_LIBS="$(FLAT_FAST_LIBS)" SDF_TOP_NETLIST=$(TOP_NETLIST) SDF_QUAD_NETLIST=$(QUAD_NETLIST) \
+	    SDF_TOP_SPEF=$(TOP_SPEF_FAST) SDF_QUAD_SPEF=$(QUAD_SPEF_FAST) \
+	    SDF_OUT=$(SWITCH_OUT)/lysithea_rww_fast.sdf $(WRITE_SDF)
+	bash $(PROJECT_DIR)/tests/clock/run_switch_sim.sh --netlist $(TOP_NETLIST) --sdf $(SWITCH_OUT)/lysithea_rww_fast.sdf

@@ -9,9 +9,9 @@ usage: tests/clock/run_switch_sim.sh [options]
   --switches N             switches per run (default 20)
   --min-phase NS           shortest legal high or low phase at clk_chan (default 4.3)
   --max-switch-cycles N    longest legal switch in clk_slow cycles (default 8)
-  --netlist FILE           simulate this gate netlist of rww_rate_mux instead of the RTL
+  --netlist FILE           simulate this gate netlist instead of the RTL, either of rww_rate_mux or a flat top
   --sdf FILE               annotate the netlist with these delays (needs --netlist)
-  --sdf-instance PATH      instance of the mux in the SDF, empty for an SDF of rww_rate_mux alone (default u_rate_mux)
+  --sdf-instance PATH      instance of the mux in the SDF and the netlist, empty for an SDF of rww_rate_mux alone (default u_rate_mux)
 TEXT
 }
 
@@ -71,7 +71,8 @@ awk '
 compile_flags=(-g2012 -Wall -Wno-timescale -Wno-implicit-dimensions -Wno-portbind)
 if [ -n "$netlist" ]; then
   echo "== preparing netlist $netlist"
-  prepare_args=(--netlist "$netlist" "$build/rate_mux_netlist.v" --instance "$sdf_instance")
+  prepare_args=(--netlist "$netlist" "$build/rate_mux_netlist.v" --instance "$sdf_instance"
+    --cells "$build/sg13g2_stdcell.v")
   if [ -n "$sdf" ]; then
     prepare_args+=(--sdf "$sdf" "$build/rate_mux.sdf")
   else
@@ -113,7 +114,9 @@ for seed in ${seeds//,/ }; do
   status=0
   timeout 300 vvp -n "$build/rate_switch.vvp" +seed="$seed" "${run_args[@]}" > "$log" 2>&1 || status=$?
   cat "$log"
-  if grep -q -E 'SDF ERROR|Could not find|NULL handle' "$log"; then
+  # Timing checks are the only SDF entries that Icarus may skip
+  if grep -q -E 'SDF ERROR|Could not find|NULL handle' "$log" ||
+    grep 'SDF WARNING' "$log" | grep -q -v 'TIMINGCHECK not supported'; then
     echo "FAIL: seed $seed, the SDF did not annotate cleanly"
     failed=1
   elif [ "$status" -ne 0 ] || ! grep -q '^PASS: rate switch simulation' "$log"; then
