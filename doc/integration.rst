@@ -83,6 +83,13 @@ The chip's TopMetal2 straps cross them, and every crossing must carry a via
 stack to TopMetal2. The block draws nothing on TopMetal2. Its share of the
 static drop is 3%, split as 1.5% in the partitions and 1.5% in the top.
 
+The block's IR figures take the chip's TopMetal2 straps as horizontal, one
+pair every 100 um from y = 50 um in the block's frame, and feed each level
+only where those straps cross its TopMetal1 straps (in the top, only in the
+top strip). A coarser chip grid raises the drop. The feed points are written
+by ``floorplan/power_sources.py`` from the floorplan outlines into
+``signoff/*.sources.toml``.
+
 Scan
 ----
 

@@ -1,6 +1,6 @@
 # Lysithea-RWW top sign-off
 
-include = "signoff/lysithea_rww.limits.toml"
+include = ["signoff/lysithea_rww.limits.toml", "signoff/lysithea_rww.sources.toml"]
 design = "designs/lysithea_rww.json"
 
 [vars]

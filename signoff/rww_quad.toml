@@ -1,6 +1,6 @@
 # rww_quad partition sign-off
 
-include = "signoff/rww_quad.limits.toml"
+include = ["signoff/rww_quad.limits.toml", "signoff/rww_quad.sources.toml"]
 design = "designs/rww_quad.json"
 
 [vars]
