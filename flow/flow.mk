@@ -67,7 +67,7 @@ QUAD_STAMP_cts = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_
 QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl strip_routing.tcl)
 QUAD_STAMP_route = $(QUAD_BACKEND)
-QUAD_STAMP_final = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/scripts/port_nets.tcl
+QUAD_STAMP_final = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 
 $(TOP_WORK)/stamps/%: FORCE
 	$(call stamp,$@,$(TOP_INPUTS) $(TOP_STAMP_$*))
@@ -78,7 +78,7 @@ TOP_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/lysithea_rww/route.mk
 TOP_STAMP_cts = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,top_clock.tcl top_post_cts.tcl port_registers.tcl)
 TOP_STAMP_grt = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/load_diodes.tcl
 TOP_STAMP_route = $(TOP_BACKEND)
-TOP_STAMP_final = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/port_nets.tcl
+TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 
 # Partition
 quad-synth: $(QUAD_RESULTS)/1_synth.odb
@@ -113,7 +113,7 @@ $(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_1_grt.odb $(QUAD_WORK)/stamps/rou
 	$(ORFS_QUAD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb $(QUAD_WORK)/stamps/final
-	$(ORFS_QUAD) PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/scripts/port_nets.tcl do-finish do-gds
+	$(ORFS_QUAD) PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/scripts/pre_final.tcl do-finish do-gds
 
 # Timing views are written one corner a session, since a session with
 # several corners gives every view the slow clock to output
@@ -163,7 +163,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/route
 	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/final
-	$(ORFS_TOP) PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/scripts/port_nets.tcl do-finish do-gds
+	$(ORFS_TOP) PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/scripts/pre_final.tcl do-finish do-gds
 
 # Timing and congestion of the placed levels
 quad-report: $(QUAD_RESULTS)/3_place.odb
