@@ -20,6 +20,13 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export QUAD_LATENCY_FILE = $(QUAD_VIEWS)/rww_quad_latency_slow.txt
 
+# Timing repair
+# The first routed top missed hold by 0.29 ns at the slow corner with a
+# margin of 0.03 ns, and capacitance by up to 28% on long nets.
+export HOLD_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 20
+
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -23,14 +23,22 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Timing repair
-# Buffer removal would take the strip repeaters out again.
+# Buffer removal would take the strip repeaters out again. The antenna
+# diodes added after detailed routing load the nets again, which the cap and
+# slew margins leave room for, and hold takes a margin that the extracted
+# routes do not use up (the first routed run missed by 0.12 ns at the fast
+# corner with 0.03).
 export SKIP_BUFFER_REMOVAL = 1
+export HOLD_SLACK_MARGIN = 0.10
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # Global route
 # Diodes at the input pins, and the strip's routing capacity. Antennas are
 # repaired after detailed routing: the repair on global routes spent over 20
 # minutes in incremental maze routing after its first 389 diodes.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl
+export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 # Fill

@@ -7,6 +7,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Split clock nets of more than 8 sinks
+source [file join [file dirname [file normalize [info script]]] clock_split.tcl]
+
 # Delay the SRAM clocks into the registers' window
 # The tree builder puts the SRAMs on a shorter tree of their own, about
 # 0.6 ns ahead of the registers. Buffers ahead of each SRAM clock pin bring

@@ -101,6 +101,42 @@ foreach name {clk_full clk_slow scan_clk hclk} {
         }
     }
 }
+# Take along the gates whose every load is in the mux
+# Synthesis leaves some of the handshake's gates outside the mux's hierarchy,
+# and a gate left at the west edge would put 2.8 mm of wire between two
+# synchronizer stages.
+for {set pass 0} {$pass < 4} {incr pass} {
+    set added {}
+    foreach inst $cluster {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach source [[$iterm getNet] getITerms] {
+                set gate [$source getInst]
+                if {![$source isOutputSignal] || [lsearch -exact $cluster $gate] >= 0 || [lsearch -exact $added $gate] >= 0} {
+                    continue
+                }
+                set master [$gate getMaster]
+                if {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || \
+                    [string match sg13g2_tie* [$master getName]]} {
+                    continue
+                }
+                set inside 1
+                foreach load [[$source getNet] getITerms] {
+                    if {[$load isInputSignal] && [lsearch -exact $cluster [$load getInst]] < 0} {
+                        set inside 0
+                    }
+                }
+                if {$inside && ![llength [[$source getNet] getBTerms]]} {
+                    lappend added $gate
+                }
+            }
+        }
+    }
+    set cluster [concat $cluster $added]
+}
+
 set index 0
 foreach inst $cluster {
     set x [expr {$centre_x - 40.0 + ($index % 8) * 10.0}]
@@ -141,15 +177,6 @@ foreach iterm [trunk_loads $chan_root] {
 set top_net [trunk_buffer $chan_root sg13g2_buf_16 $top_loads [expr {$centre_x - 20.0}] [expr {$centre_y + 12.0}] \
     clk_top_root]
 
-# Give the rewrite request registers a root of their own
-# Their output budget allows 3.70 ns of insertion, so they take a branch
-# ahead of the top's tree, which top_post_cts.tcl sets 0.2 ns before the
-# mean of the other registers.
-source [file join [file dirname [file normalize [info script]]] port_registers.tcl]
-set port_sinks [port_clock_sinks [port_registers rw_req_*]]
-set port_net [trunk_buffer $chan_root sg13g2_buf_16 $port_sinks [expr {$centre_x - 40.0}] [expr {$centre_y + 12.0}] \
-    clk_port_root]
-puts "top_clock: [llength $port_sinks] clock pins of the rw_req_ registers on their own root"
 set quad 0
 foreach item $pins {
     lassign $item inst iterm x
@@ -166,7 +193,7 @@ foreach inst $::trunk_buffers {
 }
 
 # Nets for the tree builder: the top's own roots and each clock gate
-set tree_nets [list $top_net $port_net [trunk_output $hclk_mux]]
+set tree_nets [list $top_net [trunk_output $hclk_mux]]
 set gates 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Split clock nets of more than 8 sinks
+source [file join [file dirname [file normalize [info script]]] clock_split.tcl]
+
 # Partition clock latency
 # The partition's registers hang below its pin by the mean latency that its
 # abstract step measured at the slow corner, so the top's own registers are
@@ -93,10 +96,11 @@ proc balance_undo {name} {
     foreach iterm [$out getITerms] {
         if {[$iterm getInst] ne $inst} {
             set held [$iterm getInst]
+            set touch [$held isDoNotTouch]
             $held setDoNotTouch 0
             $iterm disconnect
             $iterm connect $net
-            $held setDoNotTouch 1
+            $held setDoNotTouch $touch
         }
     }
     odb::dbInst_destroy $inst
@@ -123,44 +127,79 @@ while {$deficit > 0.07 && $stages < 40} {
 }
 puts [format "top_post_cts: %d balance stages, %.3f ns left" $stages $deficit]
 
-# Set the rewrite request registers 0.2 ns ahead of the others
-source [file join [file dirname [file normalize [info script]]] port_registers.tcl]
-proc balance_port_latency {registers} {
+# Delay the hclk tree to the channel registers
+# In shift both trees run on scan_clk, and their port registers must lie
+# within 3% of the shift period of the mean.
+proc balance_clock_latency {clock} {
     estimate_parasitics -placement
-    set wanted [dict create]
-    foreach inst $registers {
-        dict set wanted $inst 1
-    }
     set sum 0.0
     set count 0
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-        if {[dict exists $wanted [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string match -nocase *inf* $arrival]} {
+            set sum [expr {$sum + $arrival}]
             incr count
         }
     }
-    if {$count != [llength $registers]} {
-        error "top_post_cts: found $count of [llength $registers] rw_req_ registers"
+    if {!$count} {
+        error "top_post_cts: no $clock register with a clock arrival"
     }
     return [expr {$sum / $count}]
 }
-set registers [port_registers rw_req_*]
-set target [expr {[balance_top_latency] - 0.20}]
-set early [expr {$target - [balance_port_latency $registers]}]
-set port_stages 0
-set late_port {clk_port_root}
-while {$early > 0.07 && $port_stages < 40} {
-    set added [balance_stage $late_port [expr {100 + $port_stages}]]
-    set next [expr {$target - [balance_port_latency $registers]}]
-    if {abs($next) >= abs($early)} {
+# Put one delay stage on a net, ahead of every load
+proc balance_net_stage {net index} {
+    set block [ord::get_db_block]
+    set name clk_balance_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    set box ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set held [$iterm getInst]
+        set box [$held getBBox]
+        set touch [$held isDoNotTouch]
+        $held setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $out
+        $held setDoNotTouch $touch
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    $inst setLocation [expr {[$box xMin] - 6000 - 3000 * ($index % 10)}] [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    return $name
+}
+
+set hclk_net ""
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_hclk_test_mux*u_cell [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set hclk_net [$iterm getNet]
+            }
+        }
+    }
+}
+if {$hclk_net eq ""} {
+    error "top_post_cts: no hclk test mux"
+}
+set target [balance_top_latency]
+set late [expr {$target - [balance_clock_latency hclk]}]
+set hclk_stages 0
+while {$late > 0.07 && $hclk_stages < 40} {
+    set added [balance_net_stage $hclk_net [expr {100 + $hclk_stages}]]
+    set next [expr {$target - [balance_clock_latency hclk]}]
+    if {abs($next) >= abs($late)} {
         balance_undo $added
         break
     }
-    set late_port [list $added]
-    set early $next
-    incr port_stages
+    set late $next
+    incr hclk_stages
 }
-puts [format "top_post_cts: %d stages on the rw_req_ registers, %.3f ns from %.3f ns" $port_stages $early $target]
+puts [format "top_post_cts: %d stages on the hclk tree, %.3f ns from %.3f ns" $hclk_stages $late $target]
 detailed_placement
 
 # Repair setup and hold at both corners
