@@ -30,6 +30,7 @@ FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DIR)/outline.mk
 export FLOORPLAN_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/lysithea_rww/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/partition_bridges.tcl
 
 # Rate mux flops stay out of the chains
 export SCAN_EXCLUDED = u_rate_mux/*
