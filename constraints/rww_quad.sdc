@@ -93,11 +93,17 @@ set_output_delay {*}$budget -min 0.000 $north_outputs
 # The chain ends feed top ports directly. In shift half of the 40 ns goes to
 # the top, and scan_in carries the same hold budget as the detector inputs.
 # In functional modes the chain ends are ordinary register outputs and take
-# the north budget. The flow, which times shift and capture together, takes
-# the shift budget, so that hold repair pads scan_in against it.
+# the north budget. The flow, which times shift and capture on the channel
+# clock, takes the functional maximum and the shift minimum, so that hold
+# repair pads scan_in against the shift budget.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-if {$mode eq "scan_shift" || $mode eq "flow"} {
+if {$mode eq "flow"} {
+    set_input_delay {*}$budget -max 5.000 $scan_inputs
+    set_input_delay {*}$budget -min -1.500 $scan_inputs
+    set_output_delay {*}$budget -max 5.000 $scan_outputs
+    set_output_delay {*}$budget -min 0.000 $scan_outputs
+} elseif {$mode eq "scan_shift"} {
     set_input_delay {*}$budget -max 20.000 $scan_inputs
     set_input_delay {*}$budget -min -1.500 $scan_inputs
     set_output_delay {*}$budget -max 20.000 $scan_outputs

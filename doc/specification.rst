@@ -645,8 +645,52 @@ Metal1 to Metal5 and use TopMetal1 for their grid. The top routes up to
 TopMetal1 and draws nothing on TopMetal2, which carries the chip's straps.
 The channels between partitions are plain channels of at most 30 um.
 
-The outline figures of the first synthesis, and their derivation, are kept in
-the run records and will be fixed here at RTL freeze.
+The outline is fixed at RTL freeze by the synthesis of the frozen RTL at
+``OFFSETS`` = 24, and is derived by ``floorplan/rww_quad.py`` and
+``floorplan/lysithea_rww.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - partition cell area after scan
+     - synthesis, scan flops counted at their scan size
+     - 638,305 um\ :sup:`2`
+   * - SRAM with halos
+     - (685.49 + 2 x 10) x (219.77 + 20 + 10) um
+     - 176,209 um\ :sup:`2`, four a partition
+   * - partition width
+     - strip 168.56 um + halo + SRAM + halo, on the site grid
+     - 874.08 um
+   * - partition core height
+     - (638,305 / 0.52 + 4 x 176,209) / 874.08, on whole rows
+     - 2,211.30 um
+   * - partition height
+     - core height plus one row at each edge
+     - 2,218.86 um
+   * - die width
+     - 2 x 20.16 + 4 x 874.08 + 3 x 29.76 um
+     - 3,625.92 um
+   * - die height
+     - 20.16 + 2,218.86 + 351.54 um (top strip)
+     - 2,590.56 um
+   * - bounding box
+     - width x height, aspect 1.400
+     - 9.393 mm\ :sup:`2`
+   * - block area
+     - bounding box less the 320 x 320 um corner
+     - 9.291 mm\ :sup:`2`
+
+The strip width of 168.56 um is the one that brings the die closest to 1.4:1.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL under ``rtl/`` is frozen as of commit 6cf07fa, from which both levels
+were taken to GDS. A later change needs a reason from a sign-off report, a
+review finding or a failing test, and is recorded with it in ``runs/``.
 
 Power
 -----

@@ -96,7 +96,10 @@ builder made of one buffer.
 Follow-up
 ---------
 
-The next partition run (``build/rww_quad_v2`` while this layout is used by the
-top) times ``scan_in`` with the shift budget in the flow, keeps 0.10 ns of hold
-margin, 30% of capacitance and 20% of slew margin in repair, and splits clock
-nets of more than 8 sinks after the tree.
+The next partition run (run 10) times ``scan_in`` with the shift minimum and
+the functional maximum in the flow, keeps 0.10 ns of hold margin, 30% of
+capacitance and 20% of slew margin in repair, and splits clock nets of more
+than 8 sinks after the tree. A first try of it took the shift maximum of
+20 ns as well, which no 8.68 ns path can meet: the repair after the tree
+stopped at a setup slack of -13.37 ns on ``scan_in`` and could not pad hold
+(-1.34 ns), so it was stopped and the maximum set back to the functional 5 ns.

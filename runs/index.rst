@@ -98,3 +98,30 @@ area after placement or routing, without the macros.
      - 729
      -
      -
+   * - :doc:`07_quad_strip_routes`
+     - ``rww_quad``
+     - global route
+     - +0.18
+     - 0.00
+     - +0.03
+     - 0
+     -
+     -
+   * - :doc:`08_top_trial_route` (trial views)
+     - ``lysithea_rww``
+     - detailed route
+     - +0.04
+     - 0.00
+     - +0.02
+     - 0
+     - 0 (router)
+     -
+   * - :doc:`09_quad_first_signoff`
+     - ``rww_quad``
+     - GDS, sign-off
+     - +0.24
+     - 0.00
+     - -1.36
+     - 0
+     - 0
+     - 802,007
