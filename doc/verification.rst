@@ -238,4 +238,10 @@ covers the whole partition, whose legal inputs need about 900 cycles of depth:
   (k-induction at depth 3 with z3, 24 offsets). Dropping the flag from one
   error term of the detector gives a counterexample at step 4.
 
+The top's mutant run on the same RTL (``signoff run signoff/lysithea_rww.toml``,
+mutants check passed) left one new survivor of the same kind: a track's
+``word_full`` stuck at 1, which makes the track take the written bit into bit
+31 of every word it holds. A full word is written the same, and a partial last
+word differs only in bit 31, which the argument and the miters above cover.
+
 The miter files were scratch files and are not kept.

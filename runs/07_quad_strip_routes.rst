@@ -45,7 +45,7 @@ Fixes
   version set a second region over the band ends on top of the regions where
   cells stand, and the router's capacities did not move. Each rectangle now
   gets one region: Metal2 is derated by 0.15 in the strip, 0.45 in the 130 um
-  of bands 2 and 3 next to the strip, and 0.65 elsewhere with cells; Metal3 by
+  of bands 2 and 3 next to the strip (0.30 from run 10), and 0.65 elsewhere with cells; Metal3 by
   0.35 at those band ends and 0.50 elsewhere.
 * Repeaters spread over the whole band height instead of its first 40 um.
 

@@ -48,7 +48,7 @@ proc strip_region {box dbu layer adjustment} {
         -layer $layer -adjustment $adjustment
 }
 
-set metal2 [dict create open 0.15 turn 0.45 cells 0.65]
+set metal2 [dict create open 0.15 turn 0.30 cells 0.65]
 set metal3 [dict create open 0.35 turn 0.35 cells 0.50]
 set_global_routing_layer_adjustment Metal2 [dict get $metal2 open]
 set_global_routing_layer_adjustment Metal3 [dict get $metal3 open]
@@ -74,4 +74,4 @@ foreach area $areas {
         strip_region $box $dbu Metal3 [strip_taken [dict get $metal3 open] [dict get $metal3 $kind]]
     }
 }
-puts "strip_routing: Metal2 derated by 0.15 in the strip and 0.45 in $turns band ends, 0.65 elsewhere with cells"
+puts "strip_routing: Metal2 derated by 0.15 in the strip and 0.30 in $turns band ends, 0.65 elsewhere with cells"
