@@ -39,10 +39,10 @@ clock-tables:
 	@mkdir -p $(BUILD_DIR)/clock_table
 	$(PYTHON) scripts/clock_table.py rww_quad $(QUAD_RESULTS)/6_final.odb \
 	    $(QUAD_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(QUAD_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-	    | tee $(BUILD_DIR)/clock_table/rww_quad.txt
+	    > $(BUILD_DIR)/clock_table/rww_quad.log
 	$(PYTHON) scripts/clock_table.py lysithea_rww $(TOP_RESULTS)/6_final.odb \
 	    $(TOP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(TOP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-	    | tee $(BUILD_DIR)/clock_table/lysithea_rww.txt
+	    > $(BUILD_DIR)/clock_table/lysithea_rww.log
 
 layout-checks:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(QUAD_RESULTS)/6_final.gds rww_quad

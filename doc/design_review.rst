@@ -35,7 +35,8 @@ First review
      - Tree planned at 3.3 ns, output registers at most 3.70 ns of insertion
        counted with the port driver.
      - ``rw_req_*`` setup slack in ``func_full`` at the slow corner, after the
-       tree and after routing (run records)
+       tree and after routing: +0.310 ns at sign-off, with the output
+       registers' clock at 3.385 ns (runs 08 and 11)
    * - R3
      - With the verify side advancing only on ``det_valid``, a 40-cycle PHY gap
        left the track 40 bits behind and it reported dropout for the rest of
@@ -63,7 +64,10 @@ First review
      - high
      - Scripted trunks on Metal5 and TopMetal1 with large buffers every 600 to
        1,000 um, a spine per partition, a budget of 3.2 ns.
-     - insertion and skew table per mode from the routed database (open)
+     - insertion and skew table per mode from the routed databases (runs 10
+       and 11): 2.94 to 4.06 ns on ``clk_chan`` over the flat chip at the slow
+       corner, under 5.1 ns in every mode but 0.51 ns over the planned 3.3 ns
+       mean and 1.13 ns of spread against 0.7 ns (open); ``hclk`` 0.45 ns
    * - R7
      - The TopMetal1 grid never reached the SRAM supply pins, which are upright
        Metal4 stripes under an obstruction.
@@ -106,8 +110,10 @@ First review
      - medium
      - About 500 delay cells planned beside the input registers, with room kept
        for them.
-     - hold slack on ``det_*``, ``fmt_*`` and ``rw_req_ready`` after routing
-       (open)
+     - hold slack on ``det_*``, ``fmt_*`` and ``rw_req_ready`` after routing:
+       met at the top's ports in every mode and corner (run 11); inside the
+       partition ``det_bit[3]`` misses by 0.066 ns at the fast corner (run 10,
+       open)
 
 Second review
 -------------

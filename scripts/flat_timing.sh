@@ -170,7 +170,23 @@ summary="$out/summary.txt"
   done
 } > "$summary"
 cat "$summary"
-if grep -q 'NOT COMPUTED' "$summary"; then
+
+# Collect the clock arrivals at every register of the chip
+clocks="$out/clocks.txt"
+{
+  printf "%-10s %-4s %-9s %7s %8s %8s %8s %8s\n" mode corner clock pins min_ns max_ns mean_ns spread_ns
+  for mode in "${modes[@]}"; do
+    for corner in "${corners[@]}"; do
+      if [ -s "$out/$mode/$corner/clocks.txt" ]; then
+        cat "$out/$mode/$corner/clocks.txt"
+      else
+        printf "%-10s %-4s %s\n" "$mode" "$corner" "NOT COMPUTED"
+      fi
+    done
+  done
+} > "$clocks"
+cat "$clocks"
+if grep -q 'NOT COMPUTED' "$summary" "$clocks"; then
   echo "flat_timing: FAIL: rows not computed in ${summary#$root/}"
   exit 1
 fi

@@ -181,6 +181,41 @@ foreach {side check} $sides {
     sta::redirect_file_end
 }
 
+# Measure each clock's arrival at every register of the chip
+# The rate mux's own flops run on the source clocks by design and are left
+# out, and so are clock pins that a tie holds.
+set clock_rows {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set low 1e9
+    set high -1e9
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -quiet -of_objects [all_registers -clock $name -edge_triggered] -filter "is_clock==1"] {
+        if {[string match u_rate_mux/* [get_full_name $pin]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || [string match -nocase *inf* $arrival]} {
+            continue
+        }
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count} {
+        lappend clock_rows [format "%-10s %-4s %-9s %7d %8.3f %8.3f %8.3f %8.3f" $mode $corner $name $count \
+            $low $high [expr {$sum / $count}] [expr {$high - $low}]]
+    }
+}
+if {![llength $clock_rows]} {
+    fail "no clock reaches a register"
+}
+set handle [open $out/clocks.txt w]
+puts $handle [join $clock_rows "\n"]
+close $handle
+
 # Write the summary row
 set result met
 foreach check {setup hold} {

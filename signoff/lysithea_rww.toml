@@ -154,8 +154,8 @@ reason = "scan flops replace the plain flops after the floorplan, and the chains
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
-    "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
-reason = "the register map decodes ahb_haddr[11:0] of a 4 KB window; burst type, protection and lock do not change a zero-wait register access, and IDLE and BUSY get the same OKAY response, so htrans[0] is not read"
+    "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_hwdata[15]"]
+reason = "the register map decodes ahb_haddr[11:0] of a 4 KB window; burst type, protection and lock do not change a zero-wait register access, and IDLE and BUSY get the same OKAY response, so htrans[0] is not read; bit 15 is no writable field of any register"
 
 # Resets in shift
 [[crossing]]
