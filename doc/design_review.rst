@@ -66,8 +66,11 @@ First review
        1,000 um, a spine per partition, a budget of 3.2 ns.
      - insertion and skew table per mode from the routed databases (runs 10
        and 11): 2.94 to 4.06 ns on ``clk_chan`` over the flat chip at the slow
-       corner, under 5.1 ns in every mode but 0.51 ns over the planned 3.3 ns
-       mean and 1.13 ns of spread against 0.7 ns (open); ``hclk`` 0.45 ns
+       corner, under 5.1 ns in every mode, a mean of 3.53 ns against the
+       planned 3.3 ns and 1.13 ns of spread against 0.7 ns (open); ``hclk``
+       0.45 ns. No layer is forced on the trunks: the router may use Metal3 to
+       TopMetal1 for clocks, and TopMetal1 carries 163 um of wire in the whole
+       top, so the trunks do not run on TopMetal1 as planned
    * - R7
      - The TopMetal1 grid never reached the SRAM supply pins, which are upright
        Metal4 stripes under an obstruction.

@@ -136,6 +136,35 @@ Own checks
    * - four-state reset check
      - ``python3 tests/xcheck/run_xcheck.py``
      - a top whose ``ahb_hresp`` is driven X
+   * - rate-switch simulation on the final netlist
+     - ``make switch-sim-netlist``
+     - a missing SPEF, a renamed rate-mux cell, an SDF from another netlist,
+       one mux net cut from the SPEF, ``--min-phase 4.335``
+   * - scan shift through every chain
+     - ``make scan-sim``
+     - a cut chain link (SCD tied), a scan enable tied low in the partition
+       and in the top
+   * - flat timing of the chip
+     - ``make flat-timing``
+     - a missing SPEF, a renamed cell, a SPEF with nets cut or renamed
+   * - clock table per mode
+     - ``make clock-tables``
+     - a missing database
+   * - TopMetal2 and keep-out
+     - ``make layout-checks``
+     - a GDS with one TopMetal2 shape and one Metal1 shape in the keep-out
+   * - IR feed points
+     - ``python3 floorplan/power_sources.py ... --check``
+     - a moved feed point
+
+On the final layouts of runs 10 and 11, the switch simulation passed at the
+slow and fast corners (min phase 4.332 and 4.337 ns, longest switch 5.02 and
+5.01 ``clk_slow`` cycles), every chain shifted its patterns (4 chains of 5,611
+flops in the partition, 20 chains of 25,209 flops in the chip), and both GDS
+hold nothing on TopMetal2 and nothing in the keep-out. Flat timing met setup in
+every mode and missed hold on one AHB-Lite path of the top; its figures are in
+``runs/11_top_first_signoff.rst``. The clock table script was not shown to
+fail on a bad input.
 
 Mutants
 -------
