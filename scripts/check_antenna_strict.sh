@@ -24,6 +24,8 @@ if [ ! -f "$gds" ]; then
   exit 1
 fi
 mkdir -p "$out"
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 
 # Write the stricter deck
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
