@@ -125,3 +125,21 @@ area after placement or routing, without the macros.
      - 0
      - 0
      - 802,007
+   * - :doc:`10_quad_second_signoff`
+     - ``rww_quad``
+     - GDS, sign-off
+     - +0.16
+     - 0.00
+     - -0.76
+     - 0
+     - 0
+     - 809,691
+   * - :doc:`11_top_first_signoff`
+     - ``lysithea_rww``
+     - GDS, sign-off
+     - +0.31
+     - 0.00
+     - -1.06
+     - 0
+     - 0
+     - 345,787
