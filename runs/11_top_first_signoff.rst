@@ -7,6 +7,9 @@ its pin 1.63 ns at the slow corner), and merged the partition's GDS. The
 whole sign-off run, ``signoff run signoff/lysithea_rww.toml --record``, then
 judged it. Layout from commit 6da1953.
 
+.. image:: images/lysithea_rww_routed.png
+   :width: 600
+
 A first routed top (the same flow without the fixes below) went through a
 whole sign-off run as well. It found an early root for the ``rw_req_``
 registers 0.99 ns ahead of the mean in extraction (port skew limit 0.5 ns,
