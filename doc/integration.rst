@@ -12,7 +12,9 @@ Views
 The hand-off views of both levels are listed below. ``make handoff`` writes
 them into ``build/handoff`` from the final layouts and from the sign-off run
 of each level, which it needs first (``make signoff``). They are never
-committed.
+committed. Today the target stops at its first timing model, because the
+sign-off parasitics name some hierarchical nets with plain slashes where the
+database escapes them, and it does not write a view with nets left out.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,13 @@ set_propagated_clock [all_clocks]
 if {![file exists $::env(HANDOFF_SPEF)]} {
     error "write_handoff: no parasitics $::env(HANDOFF_SPEF)"
 }
+# Stop where the parasitics miss a net, rather than write a view without them
+sta::redirect_string_begin
 read_spef $::env(HANDOFF_SPEF)
+set spef_log [sta::redirect_string_end]
+if {[regexp -line {^.*STA-1650.*$} $spef_log first]} {
+    error "write_handoff: the parasitics do not match the database, the first: $first"
+}
 report_parasitic_annotation
 
 # Write the timing model of this mode and corner

@@ -71,7 +71,7 @@ Closed:
   the TopMetal2 and keep-out check and the floorplan check of the final
   layouts (`make layout-checks`, which stops at the partition's utilization
   bound), a stricter antenna check
-  (`scripts/check_antenna_strict.sh`), `make signoff` and `make handoff`.
+  (`scripts/check_antenna_strict.sh`) and `make signoff`.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -89,6 +89,11 @@ Open (each with its figure in `signoff/pending`):
 - The partition's utilization on its final database is 65.9%, over the 62%
   that the floorplan check allows a placed partition; the clock tree, the
   strip repeaters, hold buffers and diodes added 14 points to the 52% start.
+- `make handoff` stops at its first timing model: sign-off's parasitics name
+  some nets of the top's hierarchy with plain slashes where the database
+  escapes them (`u_rewrite_queue/u_rewrite_ram/hold7392`), and the script
+  refuses to write a view with nets left out. Flat timing escapes its SPEF
+  copies for the same reason; the hand-off does not yet.
 - The stricter antenna deck finds 13 gates over the ratio on the top's GDS
   (9 inside the partitions, 4 in the top), which sign-off's antenna check
   does not see; the ratios are not read out yet.
@@ -106,7 +111,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `bash .ci/run` | the test command: model tests, unit tests, own simulations, bench and mutants at both levels, both levels through placement, flow and floorplan checks, IR feed points, early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS at 8 threads, the sign-off command on each, then `make measure` |
 | `make measure` | clock tables, layout checks, flat timing, scan shift simulation and the rate-switch simulation on the final netlist |
-| `make handoff` | GDS, abstract, netlists, parasitics, constraints and timing models into `build/handoff` |
+| `make handoff` | GDS, abstract, netlists, parasitics, constraints and timing models into `build/handoff` (stops today, see Open) |
 | `make quad-final`, `make top-final` | one level to GDS, into `build/` |
 | `python3 -m pytest tests/model -q` | reference model tests |
 
