@@ -65,8 +65,8 @@ QUAD_STAMP_abstract = $(PROJECT_DIR)/flow/scripts/write_abstract.tcl
 QUAD_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/rww_quad/route.mk
 QUAD_STAMP_cts = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_spine.tcl post_cts.tcl clock_split.tcl clock_balance.tcl)
 QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl macro_diodes.tcl strip_routing.tcl)
-QUAD_STAMP_route = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,route_balance.tcl antenna_margin.tcl clock_balance.tcl)
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl macro_diodes.tcl strip_routing.tcl route_balance.tcl clock_balance.tcl)
+QUAD_STAMP_route = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,antenna_margin.tcl)
 QUAD_STAMP_final = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 
 $(TOP_WORK)/stamps/%: FORCE

@@ -23,15 +23,20 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Timing repair
-# Buffer removal would take the strip repeaters out again. The antenna
-# diodes added after detailed routing load the nets again, which the cap and
-# slew margins leave room for, and hold takes a margin that the extracted
-# routes do not use up (the first routed run missed by 0.12 ns at the fast
-# corner with 0.03).
+# Buffer removal would take the strip repeaters out again. Hold takes a
+# margin that the extracted routes do not use up (the first routed run missed
+# by 0.12 ns at the fast corner with 0.03). Sign-off's extraction of run 16
+# read nets estimated over 30 fF on the global routes at 1.13 to 1.35 times
+# the estimate in the median and up to 3 times at the tail (report_tag[0]:
+# 194 fF estimated, 377 fF extracted, against 300), while short nets read
+# lower than estimated. A capacitance margin of 50% and a slew margin of 60%
+# (1.0 ns at the slow corner) keep long nets inside their limits after
+# extraction, and the slews that a long net leaves out of the setup
+# estimate.
 export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 0.10
-export CAP_MARGIN = 30
-export SLEW_MARGIN = 20
+export CAP_MARGIN = 50
+export SLEW_MARGIN = 60
 
 # Global route
 # Diodes at the input pins, and the strip's routing capacity. Antennas are
@@ -41,10 +46,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
+# The partition's subtrees are balanced again on the global routes, and
+# the design and timing repair of the step follows the balance in the same
+# session (flow/scripts/route_balance.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_balance.tcl
+
 # Detailed route
-# The partition's subtrees are balanced again on the global routes ahead of
-# detailed routing, and one more antenna round with margin follows it.
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_balance.tcl
+# One more antenna round with margin follows the flow's own.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
 
 # Fill

@@ -1,9 +1,11 @@
-# Antenna diodes at the SRAM address pins
+# Antenna diodes at the SRAM address and control pins
 
 # An SRAM address pin carries up to 82 of the 200 antenna ratio inside the
 # macro (its LEF's ANTENNAMAXAREACAR), which check_antennas leaves out. A
 # diode beside each pin joins the net before the route climbs to its driver.
-# The BIST address pins are tied off next to the macro and need none.
+# The stricter antenna deck read the memory enable and write enable of the
+# track 0 SRAM at 211 and 207 (run 16), so the control pins get one too.
+# The BIST pins are tied off next to the macro and need none.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$master eq "NULL"} {
@@ -17,7 +19,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![string match {*_ADDR\[*} $pin] || [string match *BIST* $pin]} {
+        if {$net eq "NULL" || !([string match {*_ADDR\[*} $pin] || [regexp {^[AB]_(MEN|WEN|REN)$} $pin]) || [string match *BIST* $pin]} {
             continue
         }
         set box [$iterm getBBox]
@@ -32,4 +34,4 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 check_placement -verbose
-puts "macro_diodes: $count diodes beside the SRAM address pins"
+puts "macro_diodes: $count diodes beside the SRAM address and control pins"

@@ -1,12 +1,17 @@
 # Clock balance on the global routes
 
-# Sourced ahead of detailed routing. The balance after the tree was judged on
-# placement estimates, which missed the routed band branches by up to 0.2 ns
-# (0.61 ns of spread extracted against 0.24 estimated). Each subtree group
-# gets stages added to or taken out of the chain ahead of it, towards the mean
-# of every sink, on the global routes' parasitics, at the stage delay that the
-# routed chains show (0.095 ns at the slow corner). A balance after detailed
-# routing was tried and left nets that the router would not take up again.
+# Sourced after global routing, in its session, ahead of the timing repair.
+# The balance after the tree was judged on placement estimates, which missed
+# the routed band branches by up to 0.2 ns (0.61 ns of spread extracted
+# against 0.24 estimated). Each subtree group gets stages added to or taken
+# out of the chain ahead of it, towards the mean of every sink, on the global
+# routes' parasitics, at the stage delay that the routed chains show (0.095 ns
+# at the slow corner). A balance after detailed routing was tried and left
+# nets that the router would not take up again. Ahead of detailed routing, in
+# the router's session, the resizer would not repair hold after the balance
+# (EST-0104), which left -0.233 ns on the det_* inputs (run 16): the repair
+# of the flow's global-route step is therefore held back (SKIP_INCREMENTAL_
+# REPAIR) and made here, once the groups stand where they are routed.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
@@ -81,8 +86,19 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 balance_report "global routes, after"
 
-# Report the slack on the new tree
-# The resizer refused to repair in this session (EST-0104, inconsistent
-# parasitics state), so hold stands on the repair at global routing.
+# Repair on the balanced tree, as the flow's global-route step does
+report_worst_slack -max
+report_worst_slack -min
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+balance_report "global routes, after repair"
 report_worst_slack -max
 report_worst_slack -min
