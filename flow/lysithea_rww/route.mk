@@ -22,10 +22,16 @@ export QUAD_LATENCY_FILE = $(QUAD_VIEWS)/rww_quad_latency_slow.txt
 
 # Timing repair
 # The first routed top missed hold by 0.29 ns at the slow corner with a
-# margin of 0.03 ns, and capacitance by up to 28% on long nets.
+# margin of 0.03 ns, and capacitance by up to 28% on long nets. Sign-off's
+# extraction of run 17 read nets estimated over 30 fF on the global routes
+# at 1.18 to 1.5 times the estimate in the median and up to 3.3 times at the
+# tail, and the channel registers' decode nets, 700 um long on sg13g2_nor2_1
+# drivers, slewed 2.9 ns against 2.507 and cost 1.2 ns of setup. A
+# capacitance margin of 50% and a slew margin of 60% (1.0 ns at the slow
+# corner) buffer such nets on the global routes.
 export HOLD_SLACK_MARGIN = 0.15
-export CAP_MARGIN = 30
-export SLEW_MARGIN = 20
+export CAP_MARGIN = 50
+export SLEW_MARGIN = 60
 
 # Detailed route
 # One more antenna round with margin after the flow's own
@@ -35,6 +41,10 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global route
-# Diodes beside the gates that the partitions drive
+# Diodes beside the gates that the partitions drive. The top's groups are
+# balanced again on the global routes, and the step's repair follows the
+# balance (flow/lysithea_rww/post_grt.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lysithea_rww/pre_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lysithea_rww/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -7,9 +7,32 @@
 # gets a chain of buffers ahead of it that brings the mean arrival of its
 # sinks to the latest group's mean, so that the whole partition shares one
 # window. Delay is only added, never taken out.
+#
+# A caller may narrow the sinks before sourcing this file: ::balance_clock
+# names the one clock whose registers count, and ::balance_skip_masters lists
+# masters whose clock pins are left out (the top leaves its partitions,
+# which are balanced against the top's tree separately).
 set block [ord::get_db_block]
 set ::balance_master [[ord::get_db] findMaster sg13g2_buf_2]
 set ::balance_count 0
+
+# The clock pins that count
+proc balance_pins {} {
+    if {[info exists ::balance_clock]} {
+        set registers [all_registers -clock $::balance_clock -edge_triggered]
+    } else {
+        set registers [all_registers -edge_triggered]
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects $registers -filter "is_clock==1"] {
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {[info exists ::balance_skip_masters] && [lsearch -exact $::balance_skip_masters [$master getName]] >= 0} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
 
 # Find the subtree root above a clock pin
 # Returns the iterm where delay goes: a clock gate's CLK, a free tree
@@ -48,7 +71,7 @@ proc balance_root {iterm} {
 # Mean sink arrival of every subtree root
 proc balance_groups {} {
     set groups [dict create]
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    foreach pin [balance_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || [string match -nocase *inf* $arrival]} {
             continue
@@ -117,7 +140,7 @@ proc balance_chain {key stages} {
 proc balance_report {label} {
     set low 1e9
     set high -1e9
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    foreach pin [balance_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || [string match -nocase *inf* $arrival]} {
             continue

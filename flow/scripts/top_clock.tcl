@@ -193,6 +193,25 @@ foreach iterm [trunk_loads $chan_root] {
 set top_net [trunk_buffer $chan_root sg13g2_buf_16 $top_loads [expr {$centre_x - 20.0}] [expr {$centre_y + 12.0}] \
     clk_top_root]
 
+# Give the top's free registers a root of their own
+# The tree builder balances the registers on one net against the clock
+# gates and SRAM pins of that net, and the gated registers then sit a gate
+# and a tree deeper (2.91 to 3.71 ns at the slow corner in run 17). A
+# sibling of the top root, beside it, drives the free registers, so that
+# clock_balance.tcl can set each group's delay after the tree.
+set free_loads {}
+foreach iterm [trunk_loads $top_net] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match sg13g2_*lgcp* [$master getName]]} {
+        lappend free_loads $iterm
+    }
+}
+set free_net [trunk_buffer $top_net sg13g2_buf_16 $free_loads [expr {$centre_x - 30.0}] [expr {$centre_y + 12.0}] \
+    clk_free_top_buf]
+set free_input [[$block findInst clk_free_top_buf] findITerm A]
+$free_input disconnect
+$free_input connect $chan_root
+
 set quad 0
 foreach item $pins {
     lassign $item inst iterm x
@@ -201,7 +220,7 @@ foreach item $pins {
         [expr {($x + $centre_x) / 2}] [expr {$partition_top + 16.0}] clk_quad${quad}_branch
     incr quad
 }
-puts "top_clock: branches to 4 partition pins, [llength $top_loads] loads on the top's tree"
+puts "top_clock: branches to 4 partition pins, [llength $top_loads] loads on the top's tree, [llength $free_loads] of them free registers"
 
 # Route the trunks and branches wide
 # The clock nets run on Metal5 and TopMetal1 (FASTROUTE_TCL), and these
@@ -225,7 +244,7 @@ foreach inst $::trunk_buffers {
 }
 
 # Nets for the tree builder: the top's own roots and each clock gate
-set tree_nets [list $top_net [trunk_output $hclk_mux]]
+set tree_nets [list $top_net $free_net [trunk_output $hclk_mux]]
 set gates 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {

@@ -138,12 +138,24 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "top_post_cts: $pin_stages stages match the partition pins"
 
+# Balance the top's own groups
+# Each clock gate, the free registers' root and each SRAM clock pin gets a
+# chain that brings its sinks' mean to the latest group's, as in the
+# partition. Only clk_chan counts, and the partitions stand apart.
+set ::balance_clock clk_chan
+set ::balance_skip_masters {rww_quad}
+estimate_parasitics -placement
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+global_connect
+detailed_placement
+
 # Delay the top's tree until its registers sit 0.2 ns ahead of the
 # partitions' mean, which keeps the rewrite request registers under the
-# 3.70 ns of their output budget
+# 3.70 ns of their output budget. The top root and the free registers' root
+# share the stages.
 set deficit [balance_deficit $internal]
 set stages 0
-set late_top {clk_top_root}
+set late_top {clk_top_root clk_free_top_buf}
 while {$deficit > 0.07 && $stages < 40} {
     set added [balance_stage $late_top $stages]
     set next [balance_deficit $internal]
