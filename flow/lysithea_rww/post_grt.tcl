@@ -6,4 +6,5 @@
 # matching after the tree, and stay out of the groups.
 set ::balance_clock clk_chan
 set ::balance_skip_masters {rww_quad}
+set ::balance_skip_cells {u_rate_mux/*}
 source [file join [file dirname [file normalize [info script]]] .. scripts route_balance.tcl]

@@ -11,7 +11,8 @@
 # A caller may narrow the sinks before sourcing this file: ::balance_clock
 # names the one clock whose registers count, and ::balance_skip_masters lists
 # masters whose clock pins are left out (the top leaves its partitions,
-# which are balanced against the top's tree separately).
+# which are balanced against the top's tree separately), and
+# ::balance_skip_cells lists instance name patterns that stay out.
 set block [ord::get_db_block]
 set ::balance_master [[ord::get_db] findMaster sg13g2_buf_2]
 set ::balance_count 0
@@ -28,6 +29,12 @@ proc balance_pins {} {
         set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
         if {[info exists ::balance_skip_masters] && [lsearch -exact $::balance_skip_masters [$master getName]] >= 0} {
             continue
+        }
+        if {[info exists ::balance_skip_cells]} {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[llength [lmap pattern $::balance_skip_cells {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+                continue
+            }
         }
         lappend pins $pin
     }

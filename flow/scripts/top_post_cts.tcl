@@ -141,9 +141,12 @@ puts "top_post_cts: $pin_stages stages match the partition pins"
 # Balance the top's own groups
 # Each clock gate, the free registers' root and each SRAM clock pin gets a
 # chain that brings its sinks' mean to the latest group's, as in the
-# partition. Only clk_chan counts, and the partitions stand apart.
+# partition. Only clk_chan counts, and the partitions stand apart. The rate
+# mux's own registers are clocked at its output, ahead of the test mux, by
+# design, and stay out as well.
 set ::balance_clock clk_chan
 set ::balance_skip_masters {rww_quad}
+set ::balance_skip_cells {u_rate_mux/*}
 estimate_parasitics -placement
 source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
 global_connect
