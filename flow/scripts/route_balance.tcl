@@ -7,11 +7,12 @@
 # out of the chain ahead of it, towards the mean of every sink, on the global
 # routes' parasitics, at the stage delay that the routed chains show (0.095 ns
 # at the slow corner). A balance after detailed routing was tried and left
-# nets that the router would not take up again. Ahead of detailed routing, in
-# the router's session, the resizer would not repair hold after the balance
-# (EST-0104), which left -0.233 ns on the det_* inputs (run 16): the repair
-# of the flow's global-route step is therefore held back (SKIP_INCREMENTAL_
-# REPAIR) and made here, once the groups stand where they are routed.
+# nets that the router would not take up again. Ahead of detailed routing,
+# in the router's session, the resizer would not repair hold after the
+# balance (EST-0104), which left -0.233 ns on the det_* inputs (run 16): the
+# repair of the flow's global-route step is therefore held back
+# (SKIP_INCREMENTAL_REPAIR) and made here, once the groups stand where they
+# are routed.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
@@ -83,6 +84,12 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental
+
+# The chains were edited in the database, outside the resizer, which leaves
+# their nets marked stale; only a placement estimate clears the marks, and
+# the resizer refuses to start while any stand (EST-0104). The global
+# routes' estimate then replaces it.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 balance_report "global routes, after"
 
