@@ -76,9 +76,11 @@ TOP_STAMP_floorplan = $(FLOORPLAN_INPUTS) $(PROJECT_DIR)/floorplan/lysithea_rww.
     $(PROJECT_DIR)/flow/scripts/partition_bridges.tcl
 TOP_STAMP_place = $(PLACE_INPUTS)
 TOP_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/lysithea_rww/route.mk
-TOP_STAMP_cts = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,top_clock.tcl top_post_cts.tcl clock_split.tcl clock_balance.tcl)
+TOP_STAMP_cts = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,top_clock.tcl top_post_cts.tcl top_balance.tcl \
+    clock_split.tcl clock_balance.tcl)
 TOP_STAMP_grt = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,pre_grt.tcl post_grt.tcl) \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,load_diodes.tcl macro_diodes.tcl pin_diodes.tcl route_balance.tcl clock_balance.tcl)
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,load_diodes.tcl macro_diodes.tcl pin_diodes.tcl route_balance.tcl clock_balance.tcl \
+    top_balance.tcl)
 TOP_STAMP_route = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
 TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 

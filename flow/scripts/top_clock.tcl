@@ -190,15 +190,19 @@ foreach iterm [trunk_loads $chan_root] {
         lappend top_loads $iterm
     }
 }
-set top_net [trunk_buffer $chan_root sg13g2_buf_16 $top_loads [expr {$centre_x - 20.0}] [expr {$centre_y + 12.0}] \
-    clk_top_root]
+set top_trunk [trunk_buffer $chan_root sg13g2_buf_16 $top_loads [expr {$centre_x - 10.0}] [expr {$centre_y + 12.0}] \
+    clk_top_trunk]
+set top_net [trunk_buffer $top_trunk sg13g2_buf_16 [trunk_loads $top_trunk] [expr {$centre_x - 20.0}] \
+    [expr {$centre_y + 12.0}] clk_top_root]
 
 # Give the top's free registers a root of their own
 # The tree builder balances the registers on one net against the clock
 # gates and SRAM pins of that net, and the gated registers then sit a gate
 # and a tree deeper (2.91 to 3.71 ns at the slow corner in run 17). A
 # sibling of the top root, beside it, drives the free registers, so that
-# clock_balance.tcl can set each group's delay after the tree.
+# clock_balance.tcl can set each group's delay after the tree. Both hang
+# below one trunk buffer, where the whole top tree is delayed against the
+# partitions.
 set free_loads {}
 foreach iterm [trunk_loads $top_net] {
     set master [[$iterm getInst] getMaster]
@@ -210,7 +214,7 @@ set free_net [trunk_buffer $top_net sg13g2_buf_16 $free_loads [expr {$centre_x -
     clk_free_top_buf]
 set free_input [[$block findInst clk_free_top_buf] findITerm A]
 $free_input disconnect
-$free_input connect $chan_root
+$free_input connect $top_trunk
 
 set quad 0
 foreach item $pins {

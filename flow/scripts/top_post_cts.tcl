@@ -19,95 +19,8 @@ if {![string is double -strict $internal]} {
     error "top_post_cts: no latency in $::env(QUAD_LATENCY_FILE)"
 }
 
-# Late arrivals at the slow corner, where the budget is set
-proc balance_pin_latency {name} {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {$arrival eq "" || [string match -nocase *inf* $arrival]} {
-        error "top_post_cts: no clock arrival at $name"
-    }
-    return $arrival
-}
-
-proc balance_top_latency {} {
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock clk_chan -edge_triggered] -filter "is_clock==1"] {
-        set cell [get_cells -of_objects $pin]
-        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string match -nocase *inf* $arrival]} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    if {!$count} {
-        error "top_post_cts: no clk_chan register with a clock arrival"
-    }
-    return [expr {$sum / $count}]
-}
-
-proc balance_deficit {internal} {
-    estimate_parasitics -placement
-    set sum 0.0
-    foreach quad {0 1 2 3} {
-        set sum [expr {$sum + [balance_pin_latency u_quad$quad/clk]}]
-    }
-    set partitions [expr {$sum / 4 + $internal}]
-    set top [balance_top_latency]
-    set target [expr {$partitions - 0.2}]
-    puts [format "top_post_cts: partition registers %.3f ns, top registers %.3f ns, target %.3f ns" \
-        $partitions $top $target]
-    return [expr {$target - $top}]
-}
-
-# Put one delay stage ahead of the given buffers, on their common input net
-proc balance_stage {names index {master_name sg13g2_buf_4}} {
-    set block [ord::get_db_block]
-    set first [$block findInst [lindex $names 0]]
-    set net [[$first findITerm A] getNet]
-    set box [$first getBBox]
-    set master [[ord::get_db] findMaster $master_name]
-    set name clk_balance_$index
-    set inst [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block ${name}_net]
-    foreach buffer $names {
-        set held [$block findInst $buffer]
-        $held setDoNotTouch 0
-        set iterm [$held findITerm A]
-        $iterm disconnect
-        $iterm connect $out
-        $held setDoNotTouch 1
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $out
-    $inst setLocation [expr {[$box xMin] - 12000 - 3000 * ($index % 10)}] [expr {[$box yMin] + 3780 * (($index % 100) / 10)}]
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
-    return $name
-}
-
-# Take a stage out again
-proc balance_undo {name} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $name]
-    set net [[$inst findITerm A] getNet]
-    set out [[$inst findITerm X] getNet]
-    $inst setDoNotTouch 0
-    foreach iterm [$out getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            set held [$iterm getInst]
-            set touch [$held isDoNotTouch]
-            $held setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $net
-            $held setDoNotTouch $touch
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
-}
+# Balance procedures shared with the step after global routing
+source [file join [file dirname [file normalize [info script]]] top_balance.tcl]
 
 # Match the four partition pins
 # A small stage ahead of each early branch buffer, until every pin is within
@@ -154,11 +67,11 @@ detailed_placement
 
 # Delay the top's tree until its registers sit 0.2 ns ahead of the
 # partitions' mean, which keeps the rewrite request registers under the
-# 3.70 ns of their output budget. The top root and the free registers' root
-# share the stages.
+# 3.70 ns of their output budget. The stages go ahead of the trunk buffer
+# above the top root and the free registers' root.
 set deficit [balance_deficit $internal]
 set stages 0
-set late_top {clk_top_root clk_free_top_buf}
+set late_top {clk_top_trunk}
 while {$deficit > 0.07 && $stages < 40} {
     set added [balance_stage $late_top $stages]
     set next [balance_deficit $internal]
