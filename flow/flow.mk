@@ -124,7 +124,9 @@ $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb $(QUAD_WORK)/stamps/fin
 QUAD_ABSTRACT_SOURCE ?= $(QUAD_RESULTS)/6_final.odb
 QUAD_ABSTRACT_SPEF ?= $(QUAD_RESULTS)/6_final.spef
 QUAD_ABSTRACT_TREE ?= 1
-$(QUAD_VIEWS)/rww_quad.lef: $(QUAD_ABSTRACT_SOURCE) $(QUAD_WORK)/stamps/abstract
+# The GDS stands among the prerequisites too: the database has no recipe of
+# its own, so make would not see it renewed in the same run.
+$(QUAD_VIEWS)/rww_quad.lef: $(QUAD_ABSTRACT_SOURCE) $(QUAD_RESULTS)/6_final.gds $(QUAD_WORK)/stamps/abstract
 	@mkdir -p $(QUAD_VIEWS)
 	for corner in slow fast typ; do \
 	    $(ORFS_QUAD) CORNERS=$$corner ABSTRACT_DIR=$(QUAD_VIEWS) ABSTRACT_SOURCE_DB=$(QUAD_ABSTRACT_SOURCE) \
