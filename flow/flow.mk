@@ -63,9 +63,11 @@ QUAD_STAMP_floorplan = $(FLOORPLAN_INPUTS) $(PROJECT_DIR)/flow/rww_quad/pdn.tcl
 QUAD_STAMP_place = $(PLACE_INPUTS) $(addprefix $(PROJECT_DIR)/flow/scripts/,band_regions.tcl band_release.tcl)
 QUAD_STAMP_abstract = $(PROJECT_DIR)/flow/scripts/write_abstract.tcl
 QUAD_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/rww_quad/route.mk
-QUAD_STAMP_cts = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_spine.tcl post_cts.tcl clock_split.tcl clock_balance.tcl)
+QUAD_STAMP_cts = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_spine.tcl post_cts.tcl clock_split.tcl clock_balance.tcl \
+    corner_rc.tcl)
 QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl macro_diodes.tcl strip_routing.tcl route_balance.tcl clock_balance.tcl)
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl macro_diodes.tcl strip_routing.tcl route_balance.tcl clock_balance.tcl \
+    corner_rc.tcl)
 QUAD_STAMP_route = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,antenna_margin.tcl)
 QUAD_STAMP_final = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 
@@ -77,10 +79,10 @@ TOP_STAMP_floorplan = $(FLOORPLAN_INPUTS) $(PROJECT_DIR)/floorplan/lysithea_rww.
 TOP_STAMP_place = $(PLACE_INPUTS)
 TOP_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/lysithea_rww/route.mk
 TOP_STAMP_cts = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,top_clock.tcl top_post_cts.tcl top_balance.tcl \
-    clock_split.tcl clock_balance.tcl)
-TOP_STAMP_grt = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,pre_grt.tcl post_grt.tcl) \
+    clock_split.tcl clock_balance.tcl corner_rc.tcl) $(PROJECT_DIR)/flow/lysithea_rww/top_rc.tcl
+TOP_STAMP_grt = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,pre_grt.tcl post_grt.tcl top_rc.tcl) \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,load_diodes.tcl macro_diodes.tcl pin_diodes.tcl route_balance.tcl clock_balance.tcl \
-    top_balance.tcl)
+    top_balance.tcl corner_rc.tcl)
 TOP_STAMP_route = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
 TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 

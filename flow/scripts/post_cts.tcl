@@ -5,6 +5,7 @@
 # is measured only once the tree is marked as built.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+source [file join [file dirname [file normalize [info script]]] corner_rc.tcl]
 estimate_parasitics -placement
 
 # Split clock nets of more than 8 sinks

@@ -3,6 +3,7 @@
 # Read the constraints again on the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+source [file join [file dirname [file normalize [info script]]] .. lysithea_rww top_rc.tcl]
 estimate_parasitics -placement
 
 # Split clock nets of more than 8 sinks
