@@ -61,13 +61,23 @@ set budget [at_mean_arrival $clock]
 # Detector inputs, south edge
 # The top gives 4.3 ns max and 0.4 ns min at its ports against the source
 # clock at its port. Its own share is the port buffer and about 20 um of wire
-# (0.15 ns max, 0.05 ns min), and its tree reaches this clock pin after 1.9 ns
-# planned at the slow corner, at least 1.5 ns. That leaves 4.3 + 0.15 - 1.5 =
-# 2.95 ns (3.0) for the max budget here and 0.4 + 0.05 - 1.9 = -1.45 ns
-# (-1.5) for the min budget, so the hold delay on these inputs is placed in
-# the side strip next to the input registers.
+# (0.15 ns max, 0.05 ns min). The budget here counts from the reference
+# register, which the clock reaches after the top's tree to this pin and the
+# partition's own tree below it. At the fast corner, where hold is judged,
+# the two take up to about 1.0 and 0.96 ns (partition views of run 18), so
+# the min budget is 0.4 + 0.05 - 1.95 = -1.5 ns. At the slow corner, where
+# setup is judged, they take at least 1.4 ns to the pin (1.44 to 1.58 ns on
+# the global routes of run 19) and 1.8 ns below it (a mean of 1.93 ns), so
+# data arrives at most 4.3 + 0.15 - 3.2 = 1.25 ns after the reference
+# register's clock, and the max budget is 1.5 ns. Runs 10 to 18 took the
+# max as 3.0 ns, with the partition's own tree left out, and the det_*
+# paths then had too little room at the slow corner for the hold delay
+# that the fast corner needs (run 18: hold -0.143 ns, and the repair on the
+# global routes stopped at -0.061 ns on verify_bit[3] for lack of setup
+# room). The hold delay on these inputs is placed in the side strip next to
+# the input registers.
 set detector [get_ports {det_bit[*] det_valid[*] det_dropout[*]}]
-set_input_delay {*}$budget -max 3.000 $detector
+set_input_delay {*}$budget -max 1.500 $detector
 set_input_delay {*}$budget -min -1.500 $detector
 
 # North inputs from top registers
