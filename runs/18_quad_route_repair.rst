@@ -124,5 +124,15 @@ fast enough: the hold path of ``det_bit[3]`` is 0.17 ns faster extracted at
 the fast corner than estimated, and the setup path 0.07 ns slower at the
 slow corner. The flow gives every corner the platform's nominal
 capacitance, while sign-off extracts 1.12 times it at the slow corner and
-0.88 times at the fast one. Run 20 gives the flow's estimates those corners
+0.88 times at the fast one.
+
+A first rebuild with the corners' capacitance in the flow's estimates
+(commit 38dc323, stopped in detailed routing) showed the second cause: the
+repair on the global routes stopped at -0.061 ns of hold on
+``verify_bit[3]`` ("Unable to repair all hold checks within margin",
+RSZ-0064) with no setup room left on that path. The ``det_*`` max budget of
+3.0 ns in ``constraints/rww_quad.sdc`` had been derived from the top's tree
+to the partition pin alone, while the budget counts from a reference register
+below the partition's own tree (1.93 ns at the slow corner); the correct
+derivation gives 1.25 ns, and the budget is now 1.5 ns
 (:doc:`20_quad_extraction_corners`).
