@@ -81,6 +81,49 @@ proc top_grt_shift {} {
     puts [format "post_grt: top tree %+.3f ns from its target, %d stages added, %d taken out, %.3f ns left" \
         $deficit $added $removed $left]
     balance_report "global routes, after the top's shift"
+
+    # Match the hclk tree to the channel tree in shift again
+    # The chain ahead of the hclk test mux's scan input was set on placement
+    # estimates after the tree, at about 0.14 ns a sg13g2_buf_4 stage, and
+    # run 19 missed hold between the two trees in shift by 0.070 ns.
+    lassign [balance_mux_output u_chan_test_mux*u_cell] chan_mux chan_out
+    lassign [balance_mux_output u_hclk_test_mux*u_cell] hclk_mux hclk_out
+    set chan_below [expr {[balance_top_latency] - $chan_out}]
+    set hclk_below [expr {[balance_clock_latency hclk 0] - $hclk_out}]
+    set scan_pin [balance_scan_pin $hclk_mux $chan_mux]
+    set chain {}
+    set net [$scan_pin getNet]
+    while {1} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clk_balance_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+            break
+        }
+        lappend chain [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+    set wanted [expr {max(0, int(round(($chan_below - $hclk_below) / 0.14)))}]
+    set present [llength $chain]
+    global_route -start_incremental
+    for {set stage $present} {$stage < $wanted} {incr stage} {
+        if {![llength $chain]} {
+            error "post_grt: no stage ahead of the hclk test mux's scan input to add to"
+        }
+        lappend chain [balance_stage [list [lindex $chain end]] [expr {500 + $stage}]]
+    }
+    for {set stage $present} {$stage > $wanted} {incr stage -1} {
+        balance_undo [lindex $chain 0]
+        set chain [lrange $chain 1 end]
+    }
+    detailed_placement
+    global_route -end_incremental
+    top_grt_estimate
+    puts [format "post_grt: trees %.3f and %.3f ns below the test muxes, %d stages ahead of the hclk scan input (were %d)" \
+        $chan_below $hclk_below $wanted $present]
 }
 
 source [file join $::top_scripts route_balance.tcl]

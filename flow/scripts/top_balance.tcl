@@ -97,3 +97,60 @@ proc balance_undo {name} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
 }
+
+# Mean clock arrival at the registers of one clock
+proc balance_clock_latency {clock {estimate 1}} {
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string match -nocase *inf* $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "top_balance: no $clock register with a clock arrival"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc balance_mux_output {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+            return [list $inst [get_property $pin arrival_max_rise]]
+        }
+    }
+    error "top_balance: no $pattern"
+}
+
+# The hclk test mux's scan input: its input on the scan_clk net that the
+# channel test mux shares, through the delay chain once it stands
+proc balance_scan_pin {hclk_mux chan_mux} {
+    foreach iterm [$hclk_mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "S"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $chan_mux} {
+                    return $iterm
+                }
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clk_balance_* [$driver getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    error "top_balance: no scan_clk input shared by the test muxes"
+}

@@ -94,53 +94,12 @@ puts [format "top_post_cts: %d balance stages, %.3f ns left" $stages $deficit]
 # delay, so the delay goes on the scan input of the hclk test mux alone.
 # Its length is the difference of the two trees below their muxes, at about
 # 0.14 ns a stage.
-proc balance_clock_latency {clock} {
-    estimate_parasitics -placement
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string match -nocase *inf* $arrival]} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    if {!$count} {
-        error "top_post_cts: no $clock register with a clock arrival"
-    }
-    return [expr {$sum / $count}]
-}
-
-proc balance_mux_output {pattern} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
-            return [list $inst [get_property $pin arrival_max_rise]]
-        }
-    }
-    error "top_post_cts: no $pattern"
-}
-
 lassign [balance_mux_output u_chan_test_mux*u_cell] chan_mux chan_out
 lassign [balance_mux_output u_hclk_test_mux*u_cell] hclk_mux hclk_out
 set chan_below [expr {[balance_top_latency] - $chan_out}]
 set hclk_below [expr {[balance_clock_latency hclk] - $hclk_out}]
 
-# Find the scan input: the mux pin on the net of the chan mux's scan input
-set scan_pin ""
-foreach iterm [$hclk_mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "S"} {
-        continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other getInst] eq $chan_mux} {
-            set scan_pin $iterm
-        }
-    }
-}
-if {$scan_pin eq ""} {
-    error "top_post_cts: no scan_clk input shared by the test muxes"
-}
+set scan_pin [balance_scan_pin $hclk_mux $chan_mux]
 set hclk_stages [expr {max(0, int(round(($chan_below - $hclk_below) / 0.14)))}]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
 set box [$hclk_mux getBBox]
