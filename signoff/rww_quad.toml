@@ -25,9 +25,11 @@ name = "scan_shift"
 sdc = ["constraints/rww_quad.sdc"]
 
 # Port budgets of the partition, derived in its constraints
+# det_*: the maximum counts the partition's own tree below its pin as well
+# as the top's tree to it (1.5 ns, 3.0 ns up to run 18)
 [[timing.port]]
 name = "det_*"
-input_ns = [-1.5, 3.0]
+input_ns = [-1.5, 1.5]
 driver = "sg13g2_buf_4"
 
 # scan_in's minimum follows the top's scan ports and its padding of the
