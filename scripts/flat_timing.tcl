@@ -182,8 +182,10 @@ foreach {side check} $sides {
 }
 
 # Measure each clock's arrival at every register of the chip
-# The rate mux's own flops run on the source clocks by design and are left
-# out, and so are clock pins that a tie holds.
+# The rate mux's own flops are left out: they run on the source clocks, and
+# its status synchronizer (u_active_sync, two flops) on the mux's output
+# ahead of the test mux and the chip's tree, by design. So are clock pins
+# that a tie holds.
 set clock_rows {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
