@@ -3,9 +3,11 @@ Release 1.0 notes (draft)
 
 Neither level is signed off, and the release run from a clean clone has not
 been made. The partition ``rww_quad`` ended its last whole sign-off run (run
-16, commit 5c28144) with SIGNOFF OPEN on antenna, slack and electrical. The
-top ``lysithea_rww`` (run 17, commit 4606d88) has slack and electrical open,
-and its ``levels`` check waits for the partition. The README gives their
+20, layout of commit aa7aa70) with SIGNOFF FAIL on a stale pending row and
+slack and antenna open (setup -0.147 ns, two antenna nets). The top
+``lysithea_rww`` (run 21, the same commit) ended with SIGNOFF OPEN on slack
+(setup -0.492 ns), electrical (one pin at 301.5 fF) and ``levels``, which
+waits for the partition. The README gives their
 figures, and ``signoff/pending`` the open items.
 
 The commit of release 1.0 and its run are entered here when that run is made.

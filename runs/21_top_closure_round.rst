@@ -145,7 +145,10 @@ Sign-off of the top, against run 17:
      - 0 pins and 1 pin (``fanout8395/X``, 301.5 fF against 300)
    * - DRC, LVS, IR drop
      - 0 markers, matched, 0.194%
-     - see below
+     - 0 markers (4,684 s), matched, 0.066%
+   * - verdict
+     - OPEN (slack, electrical, levels)
+     - OPEN (slack, electrical, levels), 27 checks passed
 
 What is still open, and why
 ---------------------------

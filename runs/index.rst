@@ -161,6 +161,51 @@ area after placement or routing, without the macros.
      - 0
      - 0
      - 348,918
+   * - :doc:`18_quad_route_repair`
+     - ``rww_quad``
+     - GDS, sign-off
+     - -0.04
+     - -0.08
+     - -0.14
+     - 0
+     - 0
+     - 812,500
+   * - :doc:`19_top_group_balance`
+     - ``lysithea_rww``
+     - GDS, timing checks only
+     - -0.30
+     - -0.83
+     - -0.07
+     - 0
+     -
+     -
+   * - :doc:`20_quad_extraction_corners`
+     - ``rww_quad``
+     - GDS, sign-off
+     - -0.15
+     - -0.37
+     - +0.05
+     - 0
+     - 0
+     - 815,980
+   * - :doc:`21_top_closure_round`
+     - ``lysithea_rww``
+     - GDS, sign-off
+     - -0.49
+     - -0.94
+     - -0.02
+     - 0
+     - 0
+     - 357,961
+   * - :doc:`22_quad_wire_length` (two trials)
+     - ``rww_quad``
+     - global route
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:

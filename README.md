@@ -15,12 +15,15 @@ more SRAMs).
 The design is **not signed off**. Both levels are routed to GDS at full size
 and have been through whole sign-off runs in all three modes; what is still
 open is listed below and, with its figures, in `signoff/pending`.
-Layout and sign-off figures come from commit 4606d88 (partition run 16, top
-run 17 in [runs/](runs/index.rst); the partition's content is unchanged since
-5c28144). The partition's whole sign-off run was OPEN (antenna, slack,
-electrical; DRC 0 markers, LVS matched, 26 checks passed). The top's whole
-sign-off run of the same commit (recorded) was OPEN too (slack, electrical,
-levels; DRC 0 markers, LVS matched, 27 checks passed).
+Layout and sign-off figures come from commit aa7aa70 (partition run 20, top
+run 21 in [runs/](runs/index.rst); the partition's content is that of commit
+879b363). The partition's whole sign-off run was OPEN on slack (setup
+-0.147 ns, 3 endpoints) and antenna (2 nets); DRC 0 markers, LVS matched, 26
+checks passed. The top's whole sign-off run (recorded) was OPEN on slack (setup -0.492 ns,
+4 endpoints), electrical (1 pin at 301.5 fF) and levels; DRC 0 markers, LVS
+matched, 27 checks passed.
+Over the flat chip `clk_chan` now spreads 0.627 ns at the slow corner and
+0.428 ns at the fast one, within its 0.7 ns.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit 6cf07fa. A later
 change needs a reason from a sign-off report, a review finding or a failing
@@ -35,17 +38,17 @@ the monitor corner; its derivation is in
 |---|---|---|---|
 | throughput, 16 tracks | at least 1.84 Gb/s | 1.8419 Gb/s over a fixed window of 16,384 cycles, 0 stall cycles | bench `+test=workload`, [runs/12](runs/12_throughput.rst) |
 | rewrite latency | at most 12 cycles | 10 cycles | bench, every uncontended set |
-| setup at 8.680 ns, slow corner | met in every mode | partition +0.198 ns; top -1.176 ns in `func_full` (117 clock-gate enables in the channel registers), +0.585 ns in `func_slow` | runs 16 and 17, `make flat-timing` |
-| hold, every mode and corner | met | partition -0.233 ns fast (11 `det_*` endpoints); flat chip -0.031 ns fast in function, -0.080 ns in shift; the AHB-Lite path of run 11 (-1.062 ns) met | open, `signoff/pending` |
-| insertion delay | at most 5.1 ns, 3.3 ns planned | `clk_chan` 2.93 to 4.01 ns at the slow corner over the flat chip (mean 3.79), 3.95 ns at most in shift (4.77 before) | `build/flat_timing/clocks.txt`, run 17 |
-| skew | 0.7 ns on `clk_chan`, 0.6 ns on `hclk` | 1.084 ns on `clk_chan` over the flat chip (open: the top's own tree spreads 2.91 to 3.71 ns); partition alone 0.325 ns from its pin (0.834 before); `hclk` 0.456 ns | same, `make clock-tables` |
-| rewrite output registers | at most 3.70 ns of insertion | 3.20 to 3.52 ns | top database with sign-off parasitics, `func_full` slow |
+| setup at 8.680 ns, slow corner | met in every mode | partition -0.147 ns in `func_full` (3 endpoints, a strip wire into track 3's correlator); top -0.492 ns in `func_full` (4 endpoints in the mapper) and -0.023 ns on 4 `rw_req_*` outputs; flat chip -0.492 ns in `func_full`, +1.030 ns in `func_slow`, +2.932 ns in shift | runs 20 and 21, `make flat-timing` |
+| hold, every mode and corner | met | partition +0.050 ns; flat chip +0.007 ns fast in function, -0.072 ns fast in shift (2 endpoints between the hclk and channel trees); top alone -0.017 ns in shift | runs 20 and 21 |
+| insertion delay | at most 5.1 ns, 3.3 ns planned | `clk_chan` 3.51 to 4.14 ns at the slow corner over the flat chip (mean 3.96), 4.02 ns at most in shift | `build/flat_timing/clocks.txt`, run 21 |
+| skew | 0.7 ns on `clk_chan`, 0.6 ns on `hclk` | `clk_chan` 0.627 ns slow and 0.428 ns fast in every mode over the flat chip (1.084 ns in run 17); `hclk` 0.463 and 0.208 ns; in shift, both trees together on `scan_clk` 0.756 ns slow | same, [runs/21](runs/21_top_closure_round.rst) |
+| rewrite output registers | at most 3.70 ns of insertion | about 3.77 ns (`rw_req_mask[*]` at 3.768 to 3.772 ns), open | top database with sign-off parasitics, `func_full` slow |
 | rate switch | within 8 `clk_slow` cycles, phases of 4.3 ns | slow, typical and fast corners on the final netlist | `make switch-sim-netlist`, [runs/13](runs/13_rate_switch_corners.rst) |
-| scan | 20 chains, every flop | 20 chains, 25,209 flops, each flushed (`scan-sim` on the final netlists of run 17) | `make scan-sim` |
-| IR drop | 1.5% a level | partition 0.111% (1.33 mV), top 0.194% | sign-off `ir`, fed at the chip's strap crossings |
-| DRC, LVS | clean | 0 markers and matched at both levels | sign-off |
+| scan | 20 chains, every flop | 20 chains, 25,209 flops, each flushed (`scan-sim` on the final netlists of runs 20 and 21) | `make scan-sim` |
+| IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.066% (0.79 mV) | sign-off `ir`, fed at the chip's strap crossings |
+| DRC, LVS | clean | partition 0 markers and matched; top 0 markers and matched (runs 20 and 21) | sign-off |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 40,603 cells at `OFFSETS` = 24 | synthesis |
-| outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1); partition 51.96% on the placed database, 73.2% final | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
+| outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1); partition 51.98% on the placed database, 73.4% final (run 20) | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
 | channels between partitions | at most 30 um | 29.76 um | floorplan generator |
 | nothing on TopMetal2, keep-out empty to TopMetal1 | required | no TopMetal2 shape in either GDS; keep-out empty | `make layout-checks` |
 | coverage | 90% of lines and branches | partition 100% and 99.5%, top 99.1% and 98.6% | `signoff --only coverage` |
@@ -55,44 +58,48 @@ the monitor corner; its derivation is in
 
 Closed in this round (issue of closure, partly):
 
-- The partition's clock: free registers on trees of their own, delay chains
-  that balance every clock gate, free tree and SRAM pin, balanced again on
-  the global routes before detailed routing. 0.325 ns of spread from the pin
-  (0.834 before), SRAM pins inside the window.
-- Port buffers on every scan port; the partition's `scan_in` shift hold met.
-- The scan clock's port buffer (`sg13g2_buf_1`, 0.66 ns) now a trunk stage:
-  the largest insertion in shift fell from 4.77 to 3.95 ns.
-- `hclk` short in the functional modes (1.53 to 1.99 ns), its shift delay on
-  the scan input of its test mux alone; the AHB-Lite hold of run 11 is met.
-- Four partition pins matched; trunks on Metal5 and TopMetal1 at twice the
-  width and spacing.
-- Antenna diodes beside the SRAM address pins and the top's inputs.
-- The throughput figure measured over a fixed window (1.8419 Gb/s, no stall),
-  the rate-switch simulation at three corners, the floorplan check holding
-  the starting utilization to 52%, the stricter antenna check read out by pin,
-  pictures of both levels, the review of the changed clock plan
-  ([doc/design_review.rst](doc/design_review.rst)).
-- Hand-off: `make handoff` writes every view from the flow's own databases
-  and extraction and checks the timing models against the layout
-  ([doc/integration.rst](doc/integration.rst)).
+- The chip's clock skew: the top's free registers on a root of their own,
+  its clock gates, free root and SRAM pins balanced by the partition's
+  method after the tree and again on the global routes, the partition pins
+  matched and the top's tree set against the partitions there.
+  `clk_chan` 0.627 ns over the flat chip (1.084 ns before), `hclk` 0.463 ns,
+  insertion at most 4.14 ns ([runs/19](runs/19_top_group_balance.rst),
+  [runs/21](runs/21_top_closure_round.rst)).
+- Capacitance and slew at both levels (2 and 19 pins before; 1 pin of the
+  top at 301.5 fF against 300 now): the flow's estimates now take sign-off's
+  extraction corners (1.12 and 0.88 times the capacitance) and TopMetal1's
+  values, and the repair margins follow a correlation of every net against
+  sign-off's extraction ([runs/18](runs/18_quad_route_repair.rst)).
+- Partition hold: the repair runs after the route balance in the
+  global-route step, and the `det_*` budget now counts the partition's own
+  tree (+0.050 ns, -0.233 ns before; [runs/20](runs/20_quad_extraction_corners.rst)).
+- The top's setup on the channel registers' clock-gate enables (-1.176 ns
+  before) and the old antenna net of the partition.
+- Earlier in this issue: port buffers on every scan port, the scan clock's
+  trunk, `hclk` short in function, trunks on Metal5 and TopMetal1, the
+  throughput figure over a fixed window, the rate-switch simulation at three
+  corners, the floorplan check, the stricter antenna check, pictures of both
+  levels, the review of the clock plan, and `make handoff`.
 
 Open (each with its figure in `signoff/pending`):
 
-- Clock skew over the flat chip, 1.084 ns: the partitions are balanced, but
-  the top's own tree spreads 2.91 to 3.71 ns (SRAM pins and gated groups
-  early), which the partition's group balance has to be carried to.
-- Top setup in `func_full`, -1.176 ns on the channel registers' clock-gate
-  enables, through repair buffers with up to 2.9 ns of slew.
-- Partition hold, -0.233 ns on `det_*` at the fast corner: the groups are
-  moved after the hold repair at global routing, which could not be repeated
-  in that session.
-- Capacitance on two `report_tag` registers of track 0, one antenna net
-  (`report_tag[43]`, 235 against 200) in the partition; slew and capacitance
-  pins in the top.
-- A closing repair after detailed routing: tried three ways (runs 16), each
-  stopped by the router; the last violations stay for a working one.
-- The top's `levels` check waits for the partition to pass.
-- Release 1.0 from a clean clone is not run.
+- Setup: the partition's strip wire from `verify_valid[3]` to track 3
+  (-0.147 ns), and the top's mapper paths (-0.492 ns). Both read met on the
+  global routes; the strip wires' extracted capacitance is 2 to 3 times the
+  estimate (runs 18 and 22).
+- The rewrite request registers at about 3.77 ns against 3.70, and 4
+  `rw_req_*` outputs 0.023 ns over their budget.
+- Hold in shift between the hclk and channel trees (-0.072 ns flat), which
+  the flow does not time.
+- Antenna: two strip nets of the partition (448.9 and 230.5 against 200);
+  the stricter deck also reads the top's routes into the partitions'
+  `cfg_drop_th[8]` at up to 463.
+- One capacitance pin of the top (301.5 fF).
+- A closing repair after detailed routing: tried three ways (run 16), each
+  stopped by the router.
+- The top's `levels` check waits for the partition to pass; release 1.0 from
+  a clean clone is not run; sign-off's `lef` check of the hand-off abstract
+  cannot run (`tool:` row), so `scripts/check_abstract.py` stands in.
 
 ## Using it
 
@@ -105,7 +112,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `bash .ci/run` | the test command: model tests, unit tests, own simulations, bench and mutants at both levels, both levels through placement, flow and floorplan checks, IR feed points, early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS at 8 threads, the sign-off command on each, then `make measure` |
 | `make measure` | clock tables, layout checks, flat timing, scan shift simulation and the rate-switch simulation on the final netlist |
-| `make handoff` | GDS, abstract, netlists, parasitics, constraints and timing models into `build/handoff` (stops today, see Open) |
+| `make handoff` | GDS, abstract, netlists, parasitics, constraints and timing models into `build/handoff`, with their checks |
 | `make quad-final`, `make top-final` | one level to GDS, into `build/` |
 | `python3 -m pytest tests/model -q` | reference model tests |
 
