@@ -29,7 +29,12 @@ export QUAD_LATENCY_FILE = $(QUAD_VIEWS)/rww_quad_latency_slow.txt
 # drivers, slewed 2.9 ns against 2.507 and cost 1.2 ns of setup. A
 # capacitance margin of 50% and a slew margin of 60% (1.0 ns at the slow
 # corner) buffer such nets on the global routes.
+# Setup is repaired to 0.5 ns on the global routes: the mapper's paths read
+# met there with no margin and 0.49 ns short after extraction (run 21); a
+# trial from run 21's tree with this margin met setup at sign-off (+0.068 ns,
+# run 23).
 export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.5
 export CAP_MARGIN = 50
 export SLEW_MARGIN = 60
 
