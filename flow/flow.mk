@@ -126,9 +126,12 @@ $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb $(QUAD_WORK)/stamps/fin
 QUAD_ABSTRACT_SOURCE ?= $(QUAD_RESULTS)/6_final.odb
 QUAD_ABSTRACT_SPEF ?= $(QUAD_RESULTS)/6_final.spef
 QUAD_ABSTRACT_TREE ?= 1
-# The GDS stands among the prerequisites too: the database has no recipe of
-# its own, so make would not see it renewed in the same run.
-$(QUAD_VIEWS)/rww_quad.lef: $(QUAD_ABSTRACT_SOURCE) $(QUAD_RESULTS)/6_final.gds $(QUAD_WORK)/stamps/abstract
+# Views of the final database take its GDS among their prerequisites too:
+# the database has no recipe of its own, so make would not see it renewed in
+# the same run. Views of an earlier database (CI's placed views) do not.
+QUAD_ABSTRACT_DEPS = $(QUAD_ABSTRACT_SOURCE) \
+    $(if $(filter $(QUAD_RESULTS)/6_final.odb,$(QUAD_ABSTRACT_SOURCE)),$(QUAD_RESULTS)/6_final.gds)
+$(QUAD_VIEWS)/rww_quad.lef: $(QUAD_ABSTRACT_DEPS) $(QUAD_WORK)/stamps/abstract
 	@mkdir -p $(QUAD_VIEWS)
 	for corner in slow fast typ; do \
 	    $(ORFS_QUAD) CORNERS=$$corner ABSTRACT_DIR=$(QUAD_VIEWS) ABSTRACT_SOURCE_DB=$(QUAD_ABSTRACT_SOURCE) \
