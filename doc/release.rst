@@ -7,7 +7,9 @@ been made. The partition ``rww_quad`` ended its last whole sign-off run (run
 slack and antenna open (setup -0.147 ns, two antenna nets). The top
 ``lysithea_rww`` (run 21, the same commit) ended with SIGNOFF OPEN on slack
 (setup -0.492 ns), electrical (one pin at 301.5 fF) and ``levels``, which
-waits for the partition. The README gives their
+waits for the partition. The top rebuilt with a setup margin (run 24, commit
+c9985e4) met setup and electrical under sign-off's timing checks, with hold
+in shift open; its whole run is not made. The README gives their
 figures, and ``signoff/pending`` the open items.
 
 The commit of release 1.0 and its run are entered here when that run is made.

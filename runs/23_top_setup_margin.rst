@@ -38,11 +38,66 @@ this layout):
      - pass
 
 The margin went into the top's ``flow/lysithea_rww/route.mk`` (commit
-RUN24COMMIT), and the top was rebuilt from the tree with it in the project's
+c9985e4), and the top was rebuilt from the tree with it in the project's
 own build (run 24 below), since the step after the tree repairs setup with
 the same margin.
 
 Run 24
 ------
 
-RUN24TEXT
+``make top-final`` (8 threads) at commit c9985e4 rebuilt the top from the
+tree on the partition of run 20; ``signoff run signoff/lysithea_rww.toml
+--only slack,electrical,clocks,antenna --out build/signoff/top_run24`` and
+``make flat-timing TOP_SIGNOFF=build/signoff/top_run24`` judged it. DRC,
+LVS, IR drop and the other checks were not run on this layout; they stand on
+run 21. From the flow's logs:
+
+::
+
+    worst slack max 0.12          (after the tree)
+    post_grt: top tree +0.274 ns from its target, 2 stages added, 0 taken out, 0.026 ns left
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    clock_balance: global routes, after the second repair: sinks from 3.232 to 3.520 ns, spread 0.288 ns
+    worst slack max 0.33
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 21
+     - run 24
+   * - setup, slow corner, every mode (top)
+     - -0.492 ns, outputs -0.023 ns
+     - +0.114 ns (the worst is the output ``rw_req_tag[14]``)
+   * - hold in shift, fast corner (top)
+     - -0.017 ns (1 endpoint)
+     - -0.069 ns (32 endpoints), -0.035 ns at the typical corner
+   * - capacitance, slew, antenna, clocks
+     - 1 pin over capacitance; the rest pass
+     - all pass
+   * - flat chip, ``clk_chan`` spread
+     - 0.627 ns slow, 0.428 ns fast
+     - 0.664 ns slow, 0.448 ns fast (3.511 to 4.175 ns)
+   * - flat chip, ``hclk`` spread
+     - 0.463 ns, 0.208 ns
+     - 0.464 ns, 0.206 ns
+   * - flat chip, ``scan_clk`` over both trees in shift
+     - 0.756 ns slow
+     - 0.889 ns slow (hclk registers from 3.179 ns)
+   * - flat setup, ``func_full``
+     - -0.492 ns (20 endpoints)
+     - -0.147 ns (12 endpoints, the partition's ``verify_valid[3]`` path
+       in each partition)
+   * - flat hold in shift, fast corner
+     - -0.072 ns (2 endpoints)
+     - -0.069 ns (37 endpoints)
+
+The top's own setup closed. The hold misses in shift grew: they lie between
+the hclk tree and the channel tree, which only shift joins; the flow times
+the functional modes, where those paths are crossings, so no repair sees
+them, and their slack follows how each rebuild places the two trees against
+each other (-0.010 ns in the trial, -0.069 ns here). A hold repair with the
+shift mode's constraints loaded is the next step; it was not written in this
+run. The rewrite request registers see ``clk_chan`` at about 3.75 ns
+(``rw_req_tag[14]`` at 3.751 ns), over the 3.70 ns planned, while their
+outputs meet the budget.

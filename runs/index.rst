@@ -206,6 +206,24 @@ area after placement or routing, without the macros.
      -
      -
      -
+   * - :doc:`23_top_setup_margin` (trial)
+     - ``lysithea_rww``
+     - GDS, timing checks only
+     - +0.07
+     - 0.00
+     - -0.01
+     - 0
+     -
+     -
+   * - :doc:`23_top_setup_margin` (run 24)
+     - ``lysithea_rww``
+     - GDS, timing checks only
+     - +0.11
+     - 0.00
+     - -0.07
+     - 0
+     -
+     -
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:
