@@ -8,8 +8,9 @@ slack and antenna open (setup -0.147 ns, two antenna nets). The top
 ``lysithea_rww`` (run 21, the same commit) ended with SIGNOFF OPEN on slack
 (setup -0.492 ns), electrical (one pin at 301.5 fF) and ``levels``, which
 waits for the partition. The top rebuilt with a setup margin (run 24, commit
-c9985e4) met setup and electrical under sign-off's timing checks, with hold
-in shift open; its whole run is not made. The README gives their
+c9985e4) ended its whole run SIGNOFF OPEN on slack (hold in shift,
+-0.069 ns) and ``levels``, with setup and electrical met, DRC 0 markers and
+LVS matched. The README gives their
 figures, and ``signoff/pending`` the open items.
 
 The commit of release 1.0 and its run are entered here when that run is made.

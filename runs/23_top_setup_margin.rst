@@ -49,8 +49,9 @@ Run 24
 tree on the partition of run 20; ``signoff run signoff/lysithea_rww.toml
 --only slack,electrical,clocks,antenna --out build/signoff/top_run24`` and
 ``make flat-timing TOP_SIGNOFF=build/signoff/top_run24`` judged it. DRC,
-LVS, IR drop and the other checks were not run on this layout; they stand on
-run 21. From the flow's logs:
+LVS, IR drop and the other checks were not run in that pass; the whole run
+``signoff run signoff/lysithea_rww.toml -j 8 --record`` followed. From the
+flow's logs:
 
 ::
 
@@ -101,3 +102,9 @@ shift mode's constraints loaded is the next step; it was not written in this
 run. The rewrite request registers see ``clk_chan`` at about 3.75 ns
 (``rw_req_tag[14]`` at 3.751 ns), over the 3.70 ns planned, while their
 outputs meet the budget.
+
+The whole sign-off run of run 24 (recorded) ended SIGNOFF OPEN on slack
+(only the hold in shift above) and ``levels`` (the partition's own run 20 did
+not pass); DRC 0 markers (4,994 s), LVS matched, electrical, clocks,
+equivalence, structure, crossings, coverage 99.1% and 98.6%, mutants 96.7%
+and 90%, IR drop 0.066%: 28 checks passed.

@@ -217,13 +217,13 @@ area after placement or routing, without the macros.
      -
    * - :doc:`23_top_setup_margin` (run 24)
      - ``lysithea_rww``
-     - GDS, timing checks only
+     - GDS, sign-off
      - +0.11
      - 0.00
      - -0.07
      - 0
-     -
-     -
+     - 0
+     - 359,295
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:

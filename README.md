@@ -18,13 +18,10 @@ open is listed below and, with its figures, in `signoff/pending`.
 The partition's layout and figures come from run 20 (its content that of
 commit 879b363): its whole sign-off run was OPEN on slack (setup -0.147 ns,
 3 endpoints) and antenna (2 nets); DRC 0 markers, LVS matched, 26 checks
-passed. The top's last whole sign-off run is run 21 (commit aa7aa70): OPEN
-on slack, electrical and levels; DRC 0 markers, LVS matched, 27 checks
-passed. The top was then rebuilt with a setup margin (run 24, commit
-c9985e4) and judged by sign-off's timing, electrical, clock and antenna
-checks only: setup met (+0.114 ns), electrical clean, hold in shift
--0.069 ns. Its DRC, LVS and the rest were not rerun on that layout. Over the
-flat chip `clk_chan` spreads 0.664 ns at the slow corner and 0.448 ns at the
+passed. The top, rebuilt with a setup margin (run 24, commit c9985e4),
+ended its whole sign-off run (recorded) OPEN on slack (hold in shift only,
+-0.069 ns; setup met, +0.114 ns) and levels; DRC 0 markers, LVS matched,
+electrical clean, 28 checks passed. Over the flat chip `clk_chan` spreads 0.664 ns at the slow corner and 0.448 ns at the
 fast one, within its 0.7 ns (run 24).
 See [runs/](runs/index.rst).
 
@@ -48,8 +45,8 @@ the monitor corner; its derivation is in
 | rewrite output registers | at most 3.70 ns of insertion | about 3.75 ns (`rw_req_tag[14]` at 3.751 ns), open; their outputs meet the budget (+0.114 ns, run 24) | top database with sign-off parasitics, `func_full` slow |
 | rate switch | within 8 `clk_slow` cycles, phases of 4.3 ns | slow, typical and fast corners on the final netlist | `make switch-sim-netlist`, [runs/13](runs/13_rate_switch_corners.rst) |
 | scan | 20 chains, every flop | 20 chains, 25,209 flops, each flushed (`scan-sim` on the final netlists of runs 20 and 21) | `make scan-sim` |
-| IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.066% (0.79 mV) (runs 20 and 21) | sign-off `ir`, fed at the chip's strap crossings |
-| DRC, LVS | clean | partition 0 markers and matched; top 0 markers and matched (runs 20 and 21) | sign-off |
+| IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.066% (0.79 mV) (runs 20 and 24) | sign-off `ir`, fed at the chip's strap crossings |
+| DRC, LVS | clean | partition 0 markers and matched; top 0 markers and matched (runs 20 and 24) | sign-off |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 40,603 cells at `OFFSETS` = 24 | synthesis |
 | outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1); partition 51.98% on the placed database, 73.4% final (run 20) | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
 | channels between partitions | at most 30 um | 29.76 um | floorplan generator |
@@ -100,8 +97,6 @@ Open (each with its figure in `signoff/pending`):
 - Antenna: two strip nets of the partition (448.9 and 230.5 against 200);
   the stricter deck also reads the top's routes into the partitions'
   `cfg_drop_th[8]` at up to 463.
-- The top of run 24 has had only sign-off's timing, electrical, clock and
-  antenna checks; DRC, LVS and the rest stand on run 21.
 - A closing repair after detailed routing: tried three ways (run 16), each
   stopped by the router.
 - The top's `levels` check waits for the partition to pass; release 1.0 from
