@@ -35,6 +35,9 @@ define floorplan
 	$(1) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 endef
 
+# Settings of the ECO stage of each level
+include $(PROJECT_DIR)/flow/rww_quad/eco.mk $(PROJECT_DIR)/flow/lysithea_rww/eco.mk
+
 # Stage inputs, hashed by content
 FLOW_COMMON := $(PROJECT_DIR)/flow/common.mk $(wildcard $(PROJECT_DIR)/flow/platform/*.tcl)
 SYNTH_INPUTS := $(FLOW_COMMON) $(PROJECT_DIR)/flow/scripts/synth.tcl
@@ -69,6 +72,8 @@ QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl macro_diodes.tcl strip_routing.tcl route_balance.tcl clock_balance.tcl \
     corner_rc.tcl)
 QUAD_STAMP_route = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,antenna_margin.tcl)
+QUAD_STAMP_eco = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/eco.mk \
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl corner_rc.tcl)
 QUAD_STAMP_final = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 
 $(TOP_WORK)/stamps/%: FORCE
@@ -84,6 +89,8 @@ TOP_STAMP_grt = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,pre
     $(addprefix $(PROJECT_DIR)/flow/scripts/,load_diodes.tcl macro_diodes.tcl pin_diodes.tcl route_balance.tcl clock_balance.tcl \
     top_balance.tcl corner_rc.tcl)
 TOP_STAMP_route = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
+TOP_STAMP_eco = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,eco.mk top_rc.tcl) \
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl corner_rc.tcl)
 TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 
 # Partition
@@ -115,8 +122,16 @@ $(QUAD_RESULTS)/4_cts.odb: $(QUAD_RESULTS)/3_place.odb $(QUAD_WORK)/stamps/cts
 $(QUAD_RESULTS)/5_1_grt.odb: $(QUAD_RESULTS)/4_cts.odb $(QUAD_WORK)/stamps/grt
 	$(ORFS_QUAD) do-5_1_grt
 
-$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_1_grt.odb $(QUAD_WORK)/stamps/route
-	$(ORFS_QUAD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(QUAD_RESULTS)/5_3_fillcell.odb: $(QUAD_RESULTS)/5_1_grt.odb $(QUAD_WORK)/stamps/route
+	$(ORFS_QUAD) do-5_2_route do-5_3_fillcell
+
+# The ECO stage on the routed database (flow/scripts/eco.tcl) writes the
+# routed database that the final step reads
+$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_3_fillcell.odb $(QUAD_WORK)/stamps/eco
+	$(ORFS_QUAD) $(QUAD_ECO_ARGS) ECO_INPUT=$(QUAD_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(QUAD_RESULTS)/5_route.odb \
+	    ECO_REPORT=$(QUAD_REPORTS)/5_4_eco.txt ECO_RC_SCRIPT=$(PROJECT_DIR)/flow/scripts/corner_rc.tcl \
+	    run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_QUAD) do-5_route.sdc
 
 $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb $(QUAD_WORK)/stamps/final
 	$(ORFS_QUAD) PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/scripts/pre_final.tcl do-finish do-gds
@@ -170,8 +185,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/stamps/cts
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/stamps/grt
 	$(ORFS_TOP) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/route
-	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/route
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/eco
+	$(ORFS_TOP) $(TOP_ECO_ARGS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	    ECO_REPORT=$(TOP_REPORTS)/5_4_eco.txt ECO_RC_SCRIPT=$(PROJECT_DIR)/flow/lysithea_rww/top_rc.tcl \
+	    run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_TOP) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/final
 	$(ORFS_TOP) PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/scripts/pre_final.tcl do-finish do-gds

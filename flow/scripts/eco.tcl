@@ -1,0 +1,393 @@
+# ECO on the routed database
+#
+# Run by make between detailed routing (with its fill cells) and the final
+# step, on ECO_INPUT, writing ECO_OUTPUT. The stage extracts the routed
+# database as sign-off does (OpenRCX with the kit's pattern rules, the slow
+# and fast corners at 1.12 and 0.88 times the capacitance, as sign-off's SPEF
+# files give C_UNIT), and mends what that extraction shows and the global
+# routes did not:
+#   - gate pins over the antenna ratio: the gate's cell is sized up within its
+#     family until its gate area brings the ratio under ECO_ANTENNA_TARGET of
+#     the rule (a strip repeater reached only by a long strip wire, whose
+#     diode the router joins above the layer that breaks the rule);
+#   - setup below ECO_SETUP_MARGIN: repair_timing on the extracted
+#     parasitics, with the strip repeaters and the clock tree kept;
+#   - hold below ECO_HOLD_MARGIN: repair_timing.
+# The session times one mode: ECO_MODE, a sign-off mode of the constraints
+# (the top's scan_shift, whose hold between the hclk and channel trees the
+# flow's own mode does not time), or the flow's mode when unset.
+# Changed and new cells are legalised with every other cell held, their nets'
+# wires are taken up, and global and detailed routing run incrementally. The
+# antenna check and the extraction follow, and one more sizing round if a
+# gate is still over the ratio. Figures go to the log and to
+# ECO_REPORT (a short text file that a record may quote).
+
+set scripts [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
+    set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(ECO_RC_SCRIPT)
+# The flow's routing layers and capacity derates for the incremental routes
+source $::env(FASTROUTE_TCL)
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set setup_margin [env_or ECO_SETUP_MARGIN 0.05]
+set hold_margin [env_or ECO_HOLD_MARGIN 0.02]
+set antenna_target [env_or ECO_ANTENNA_TARGET 0.8]
+set work [file join $::env(RESULTS_DIR) eco]
+file mkdir $work
+set report_lines {}
+proc note {line} {
+    puts "eco: $line"
+    lappend ::report_lines $line
+}
+
+# Extraction as sign-off makes it
+set ::eco_extractions 0
+proc eco_extract {tag} {
+    if {$::eco_extractions == 0} {
+        define_process_corner -ext_model_index 0 X
+    }
+    incr ::eco_extractions
+    set raw [file join $::work $tag.spef]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $raw
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set copy $raw.$corner
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $raw > $copy
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy}]} {
+            error "eco: the extraction $raw has no '*C_UNIT 1 PF' line to scale"
+        }
+        read_spef -corner $corner $copy
+    }
+    file delete $raw
+}
+
+proc eco_slacks {tag} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    note [format "%s: worst setup %.3f ns, worst hold %.3f ns" $tag $setup $hold]
+    return [list $setup $hold]
+}
+
+# Antenna gate areas of each master's input pins, from the cell LEF
+set gate_area [dict create]
+foreach lef [concat $::env(SC_LEF)] {
+    set handle [open $lef]
+    set master ""
+    set pin ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+            set pin ""
+        } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area] && $pin ne ""} {
+            dict set gate_area $master $pin $area
+        }
+    }
+    close $handle
+}
+if {[dict size $gate_area] < 50} {
+    error "eco: read antenna gate areas of only [dict size $gate_area] masters from $::env(SC_LEF)"
+}
+
+# Gate pins over the ratio, from check_antennas' report: the largest ratio
+# over its requirement on any layer, by instance and pin
+proc antenna_gates {file} {
+    set handle [open $file]
+    set gates [dict create]
+    set pin ""
+    set previous ""
+    set lines 0
+    foreach line [split [read $handle] "\n"] {
+        incr lines
+        if {[regexp {^\s*Pin:\s+(\S+)\s+\(} $line -> pin]} {
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$pin eq "" || ![regexp {Required ratio:\s+([0-9.]+)} $line -> required] ||
+                ![regexp {ratio:\s+([0-9.]+)\s*$} $previous -> ratio]} {
+                error "eco: cannot read the antenna violation at line $lines of $file"
+            }
+            if {$required <= 0} {
+                error "eco: antenna requirement of 0 at line $lines of $file"
+            }
+            set factor [expr {$ratio / $required}]
+            if {![dict exists $gates $pin] || [dict get $gates $pin] < $factor} {
+                dict set gates $pin $factor
+            }
+        }
+        set previous $line
+    }
+    close $handle
+    return $gates
+}
+
+proc antenna_check {tag} {
+    set file [file join $::work antenna_$tag.rpt]
+    check_antennas -report_file $file
+    if {![file exists $file]} {
+        error "eco: check_antennas wrote no report"
+    }
+    set gates [antenna_gates $file]
+    note "$tag: [dict size $gates] gate pins over the antenna ratio"
+    dict for {pin factor} $gates {
+        note [format "  %s at %.2f times its ratio" $pin $factor]
+    }
+    return $gates
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ ""} $name]]
+    }
+    return $inst
+}
+
+# Size each gate up within its family (same name up to the drive suffix)
+proc antenna_size {gates} {
+    set sized {}
+    dict for {pin factor} $gates {
+        set slash [string last / $pin]
+        set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
+        set term [string range $pin [expr {$slash + 1}] end]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for antenna pin $pin"
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_(\d+)$} $master -> family drive] ||
+            ![dict exists $::gate_area $master $term]} {
+            note "  $pin: $master has no larger drive to take, left"
+            continue
+        }
+        set area [dict get $::gate_area $master $term]
+        # Larger drives of the family by gate area; the first that brings the
+        # ratio under the target, else the largest
+        set candidates {}
+        foreach candidate [dict keys $::gate_area] {
+            if {[regexp {^(.*)_(\d+)$} $candidate -> other size] && $other eq $family && $size > $drive &&
+                [dict exists $::gate_area $candidate $term] && [$::db findMaster $candidate] ne "NULL" &&
+                [dict get $::gate_area $candidate $term] > $area} {
+                lappend candidates [list $candidate [dict get $::gate_area $candidate $term]]
+            }
+        }
+        set choice ""
+        foreach candidate [lsort -real -index 1 $candidates] {
+            lassign $candidate choice new_area
+            if {$factor * $area / $new_area <= $::antenna_target} {
+                break
+            }
+        }
+        if {$choice eq ""} {
+            note "  $pin: no larger $family to take, left"
+            continue
+        }
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$::db findMaster $choice]
+        $inst setDoNotTouch $touch
+        note [format "  %s: %s to %s, ratio to %.2f times" $pin $master $choice \
+            [expr {$factor * $area / [dict get $::gate_area $choice $term]}]]
+        lappend sized [$inst getName]
+    }
+    return $sized
+}
+
+# Cells as they stand, to find what the edits change
+proc snapshot {} {
+    set state [dict create]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} {
+            continue
+        }
+        dict set state [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# Legalise the changed cells with every other one held, and take up the
+# wires of every net that touches a changed or moved cell
+proc legalise_and_route {before} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    set held {}
+    set changed_names [lmap inst $changed {$inst getName}]
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_names [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    set after [snapshot]
+    set touched {}
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            lappend touched $name
+            if {[dict exists $before $name]} {
+                lassign [dict get $before $name] old_master x0 y0
+                lassign $state new_master x1 y1
+                note [format "  %s: %s to %s, moved %.1f um" $name $old_master $new_master \
+                    [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]]
+            } else {
+                note "  $name: new [lindex $state 0]"
+            }
+        }
+    }
+    set nets [dict create]
+    foreach name $touched {
+        set inst [$::block findInst $name]
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    note "[llength $changed] cells changed or added, [llength $touched] placed anew, [dict size $nets] nets to route again"
+    return [dict size $nets]
+}
+
+proc route_args {} {
+    set args [list -output_drc [file join $::work route_drc.rpt] -verbose 1]
+    foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            lappend args $flag $::env($variable)
+        }
+    }
+    return $args
+}
+
+# One round: edits, legalisation, incremental routing, and the flow's own
+# diode repair of what the new routes break
+proc eco_round {tag gates setup hold} {
+    set before [snapshot]
+    global_route -start_incremental
+    antenna_size $gates
+    if {$setup < $::setup_margin} {
+        repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal -skip_gate_cloning \
+            -max_buffer_percent 1 -max_utilization 90
+    }
+    if {$hold < $::hold_margin} {
+        repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0 -max_buffer_percent 1 \
+            -max_utilization 90
+    }
+    eco_slacks "$tag, after repair (extracted nets, estimates on changed ones)"
+    set nets [legalise_and_route $before]
+    global_connect
+    global_route -end_incremental
+    if {$nets > 0} {
+        route_detailed
+    }
+    for {set pass 1} {$pass <= 2 && [check_antennas]} {incr pass} {
+        repair_antennas -ratio_margin 5
+        global_connect
+        route_detailed
+    }
+}
+
+# Detailed routing, with the wires of nets that the router cannot read taken
+# up. Reading a routed database, the router rejects some pin-access stubs
+# that it wrote itself (DRT-1010, a non-orthogonal wire between two
+# orthogonal paths of one layer, at SRAM pins); those nets are routed again.
+proc route_detailed {} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}[route_args]} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set nets {}
+        foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
+            set net [$::block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$::block findNet [string map {\\ ""} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "eco: detailed routing stopped on net $name, which is not in the database"
+            }
+            dict set nets [$net getName] $net
+        }
+        if {[dict size $nets] == 0} {
+            error "eco: detailed routing stopped: $message"
+        }
+        note "detailed routing, attempt $attempt: [dict size $nets] nets that the router cannot read, routed again"
+        global_route -start_incremental
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+    }
+    error "eco: detailed routing stopped after 4 attempts"
+}
+
+# Mend, route and check until the extraction shows no miss
+eco_extract routed
+lassign [eco_slacks "routed database"] setup hold
+set gates [antenna_check routed]
+remove_fillers
+set rounds [env_or ECO_ROUNDS 3]
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {[dict size $gates] == 0 && $setup >= 0.0 && $hold >= 0.0} {
+        note "round $round: nothing to mend"
+        break
+    }
+    eco_round "round $round" $gates $setup $hold
+    eco_extract round$round
+    lassign [eco_slacks "round $round, extracted"] setup hold
+    set gates [antenna_check "round $round"]
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+eco_slacks "ECO database"
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+
+# Check the route and write the database
+if {![design_is_routed]} {
+    error "eco: the ECO database has unrouted nets"
+}
+set handle [open $::env(ECO_REPORT) w]
+puts $handle [join $report_lines "\n"]
+close $handle
+write_db $::env(ECO_OUTPUT)
+puts "eco: wrote $::env(ECO_OUTPUT)"
