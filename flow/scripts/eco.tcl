@@ -60,15 +60,27 @@ proc note {line} {
 }
 
 # Extraction as sign-off makes it
-set ::eco_extractions 0
+# extract_parasitics drops the router's patch wires (the Metal2 to Metal4
+# minimum-area patches) from the database it runs on, which left a routed
+# database of run 25 with 9,467 minimum-area markers in sign-off's routing
+# check. The extraction therefore runs in a session of its own, on a copy of
+# this session's database, and only its SPEF is read back here.
 proc eco_extract {tag} {
-    if {$::eco_extractions == 0} {
-        define_process_corner -ext_model_index 0 X
-    }
-    incr ::eco_extractions
+    set copy_db [file join $::work $tag.odb]
     set raw [file join $::work $tag.spef]
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $raw
+    set script [file join $::work extract_$tag.tcl]
+    file delete $raw
+    write_db $copy_db
+    set handle [open $script w]
+    puts $handle "read_db {$copy_db}"
+    puts $handle "define_process_corner -ext_model_index 0 X"
+    puts $handle "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+    puts $handle "write_spef {$raw}"
+    close $handle
+    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script \
+            >& [file join $::work extract_$tag.log]} message] || ![file exists $raw]} {
+        error "eco: the extraction of $tag failed (see [file join $::work extract_$tag.log]): $message"
+    }
     foreach {corner scale} {slow 1.12 fast 0.88} {
         set copy $raw.$corner
         exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $raw > $copy
@@ -76,8 +88,9 @@ proc eco_extract {tag} {
             error "eco: the extraction $raw has no '*C_UNIT 1 PF' line to scale"
         }
         read_spef -corner $corner $copy
+        file delete $copy
     }
-    file delete $raw
+    file delete $raw $copy_db
 }
 
 proc eco_slacks {tag} {
