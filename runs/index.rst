@@ -224,6 +224,33 @@ area after placement or routing, without the macros.
      - 0
      - 0
      - 359,295
+   * - :doc:`24_eco_stage` (trial)
+     - ``rww_quad``
+     - ECO database, the stage's extraction
+     - +0.30
+     -
+     - +0.05
+     -
+     -
+     -
+   * - :doc:`24_eco_stage` (run 25)
+     - ``rww_quad``
+     - GDS, sign-off
+     - +0.30
+     - 0.00
+     - +0.05
+     - 0
+     - 54,737
+     - 816,322
+   * - :doc:`24_eco_stage` (run 26)
+     - ``rww_quad``
+     - GDS, sign-off (PASS)
+     - +0.07
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     - 816,025
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:

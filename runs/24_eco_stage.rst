@@ -1,0 +1,172 @@
+ECO stage on the routed database
+================================
+
+Runs 20 and 24 left each level open on a few endpoints that the flow's
+estimates did not see: the partition's setup on one strip wire (-0.147 ns,
+3 endpoints; the global routes had put the same path at +0.20 ns) and two
+strip repeaters over the antenna ratio, and the top's hold in shift between
+the hclk and channel trees (-0.069 ns at the fast corner, 32 endpoints),
+which the flow's own mode does not time. The fix of these last misses is a
+scripted stage on the routed database, ``flow/scripts/eco.tcl``, which make
+runs between detailed routing and the final step of each level
+(``5_3_fillcell.odb`` in, ``5_route.odb`` out; settings in
+``flow/rww_quad/eco.mk`` and ``flow/lysithea_rww/eco.mk``).
+
+What the stage does
+-------------------
+
+1. It extracts the routed database as sign-off extracts it, in a session
+   of its own on a copy of the database (see run 25 below for why): OpenRCX with the
+   kit's pattern rules (the platform's ``RCX_RULES`` is the same file as the
+   kit's LibreLane rules) and the technology LEF's cut resistances, the slow
+   corner read at 1.12 times the capacitance and the fast one at 0.88 times,
+   as the ``C_UNIT`` of sign-off's SPEF files gives them. It times one mode:
+   the flow's own for the partition, ``scan_shift`` for the top.
+2. It reads ``check_antennas``' report (the same report format as sign-off's
+   ``antenna`` check) and sizes each gate over the ratio up within its
+   family until the gate area brings it under 0.8 of the ratio. The
+   partition's offenders are strip repeaters (``sg13g2_buf_4``) reached only
+   by a long strip wire on Metal2, whose diode the router joins on Metal3,
+   above the layer that breaks the rule (``Required ratio: 375420`` on
+   Metal3 in run 20's report).
+3. It repairs setup below its margin and hold below its margin with
+   ``repair_timing`` on the extracted parasitics, without buffer removal
+   (the strip repeaters stay) and without gate cloning.
+4. Changed cells are legalised with every other cell held, the wires of
+   every net on a changed or moved cell are taken up, global routing runs
+   incrementally, and detailed routing routes the taken-up nets in the same
+   session. The flow's diode repair (``repair_antennas -ratio_margin 5``,
+   at most two passes) follows, as in the route step.
+5. It extracts again, and repeats from 2 (at most three rounds) until the
+   extraction shows no setup or hold miss and no gate over the ratio. Fill
+   cells go in last.
+
+The antenna report reader was run on sign-off's report of run 20 (it read
+``strip_b3_24/A`` at 2.24 times and ``strip_b3_28/A`` at 1.15 times the ratio,
+448.87 and 230.50 against 200) and on a report with a garbled ratio line,
+where it stopped with ``cannot read the antenna violation at line 5``.
+
+Trials (commit 40d9289)
+-----------------------
+
+Both trials ran the stage's first version, which extracted in its own
+session, in scratch work folders (``build/quad_eco_try``, 8 threads;
+``build/top_eco_try``, 6 threads), on the routed databases of run 20
+(partition) and run 24 (top). From the stage's log:
+
+::
+
+    rww_quad
+    eco: routed database: worst setup -0.147 ns, worst hold 0.064 ns
+    eco: routed: 2 gate pins over the antenna ratio
+    eco:   strip_b3_24/A at 2.24 times its ratio
+    eco:   strip_b3_28/A at 1.15 times its ratio
+    eco:   strip_b3_24/A: sg13g2_buf_4 to sg13g2_buf_16, ratio to 0.49 times
+    eco:   strip_b3_28/A: sg13g2_buf_4 to sg13g2_buf_8, ratio to 0.50 times
+    eco: round 1, after repair (extracted nets, estimates on changed ones): worst setup 0.054 ns, ...
+    eco:   g_track\[3\].u_track/u_detector/_2674_: sg13g2_inv_1 to sg13g2_inv_2, moved 27.4 um
+    eco:   strip_b3_24: sg13g2_buf_4 to sg13g2_buf_16, moved 169.2 um
+    eco:   strip_b3_28: sg13g2_buf_4 to sg13g2_buf_8, moved 58.6 um
+    eco: detailed routing, attempt 1: 29 nets that the router cannot read, routed again
+    [INFO GRT-0012] Found 37 antenna violations.
+    [INFO GRT-0015] Inserted 49 diodes.
+    [INFO GRT-0012] Found 4 antenna violations.
+    [INFO GRT-0015] Inserted 4 diodes.
+    eco: round 1, extracted: worst setup 0.301 ns, worst hold 0.054 ns
+    eco:   strip_b0_1/A at 1.03 times its ratio
+    eco:   strip_b0_1: sg13g2_buf_4 to sg13g2_buf_8, moved 30.1 um
+    eco: round 2, extracted: worst setup 0.299 ns, worst hold 0.054 ns
+    eco: round 2: 0 gate pins over the antenna ratio
+
+    lysithea_rww (scan_shift)
+    eco: routed database: worst setup 2.912 ns, worst hold -0.069 ns
+    eco: routed: 0 gate pins over the antenna ratio
+    eco: round 1, after repair (extracted nets, estimates on changed ones): worst setup 2.912 ns, worst hold 0.090 ns
+    eco: 40 cells changed or added, 40 placed anew, 80 nets to route again
+    eco: detailed routing, attempt 1: 24 nets that the router cannot read, routed again
+    eco: round 1, extracted: worst setup 2.907 ns, worst hold 0.096 ns
+    eco: round 1: 0 gate pins over the antenna ratio
+    eco: round 2: nothing to mend
+
+The stage's extraction of the routed databases gave sign-off's figures to
+the picosecond (-0.147 ns and -0.069 ns, the same endpoints), so the stage
+judges the misses as sign-off does. The top's 40 hold cells are
+``sg13g2_dlygate4sd3_1`` at the D pins of the channel side's synchronizer
+and capture registers. A separate session timed the top's ECO database in
+the functional modes with the same extraction (``/tmp`` script, not kept):
+``func_full`` setup +0.122 ns and hold +0.105 ns, ``func_slow`` setup
++1.133 ns, so the hold cells cost the functional modes nothing that shows.
+
+In these trials detailed routing first stopped on DRT-1010 (a
+non-orthogonal wire) on 29 nets of the partition and 24 of the top, all
+at SRAM and port pins; the stage took up those nets' wires and routed
+again, and the router then rerouted the whole block from the guides (about
+20 minutes for the partition), which broke the antenna ratio at 38 gates
+that the diode repair and one more sizing round mended. The cause showed in
+run 25.
+
+The partition's antenna fix moves the sized strip repeaters (up to 169 um,
+along the strip end of their band, where the rows are full).
+
+Run 25
+------
+
+The partition's ECO database of the trial (the committed script at the
+same settings and thread count) was copied into the project's build as
+``5_route.odb`` with the stage's stamp, and ``make quad-final
+quad-abstract`` wrote its GDS and views. ``signoff run
+signoff/rww_quad.toml -j 6 --record`` passed slack (45 items) and antenna,
+electrical, clocks, LVS, IR drop and the rest, and failed ``routing``:
+
+::
+
+    FAIL  routing      5 of 10 items passed, 447 s
+        fail rules/Metal_Spacing/Metal2: 14 in .../routing/violations.txt: g_track[0].u_track/u_correlator/net13761 at 122.388 350.467 um, ...
+        fail rules/Min_Area/Metal2: 6898 in .../routing/violations.txt: _02_ at 48.000 1989.120 um, ...
+        fail rules/Min_Area/Metal3: 1756 ...
+        fail rules/Min_Area/Metal4: 813 ...
+        fail rules/NS_Metal/Metal4: 1 in .../routing/violations.txt: rep_errors[6] at 467.950 2181.550 um
+        note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Its ``drc`` check failed in the same way (M2.d 42,335, M3.d 9,019 and M4.d
+3,376 minimum-area markers; M2.b 5 and M4.a 2), and the run ended SIGNOFF
+FAIL on ``routing`` and ``drc`` with 27 checks passed: setup +0.299 ns
+(the stage's own extraction had read +0.299 ns), hold +0.053 ns.
+
+``extract_parasitics`` in the stage's own session had dropped the router's
+minimum-area patches from every net. The DRT-1010 stops and the
+whole-block reroute of the trials did not recur once the extraction ran
+apart (run 26), so they are taken to follow from the same edit of the
+wires; this was not traced further. From commit a48034c the stage extracts in a session of
+its own, on a copy of its database, and reads back only the SPEF. The top
+was stopped in its ECO stage and not signed off in this run.
+
+Run 26
+------
+
+``make quad-final quad-abstract`` (8 threads, commit a48034c) ran the stage
+again on run 20's routed partition. Detailed routing now routed only the
+six nets of the three changed cells, with no DRT-1010, and the whole stage
+took about four minutes:
+
+::
+
+    eco: routed database: worst setup -0.147 ns, worst hold 0.064 ns
+    eco: routed: 2 gate pins over the antenna ratio
+    eco:   strip_b3_24/A: sg13g2_buf_4 to sg13g2_buf_16, ratio to 0.49 times
+    eco:   strip_b3_28/A: sg13g2_buf_4 to sg13g2_buf_8, ratio to 0.50 times
+    eco: round 1, after repair (extracted nets, estimates on changed ones): worst setup 0.054 ns, worst hold 0.064 ns
+    eco: 3 cells changed or added, 3 placed anew, 6 nets to route again
+    eco: round 1, extracted: worst setup 0.073 ns, worst hold 0.064 ns
+    eco: round 1: 0 gate pins over the antenna ratio
+    eco: round 2: nothing to mend
+
+``make top-final`` then rebuilt the top from synthesis on the partition's
+new views, its ECO stage included.
+
+The partition's sign-off run (``signoff run signoff/rww_quad.toml -j 6
+--record``, 1,436 s) ended **SIGNOFF PASS rww_quad: 29 passed**: setup
++0.073 ns at the slow corner, hold +0.050 ns at the fast corner, routing and
+DRC clean, antenna passed, LVS matched, electrical clean, coverage, mutants
+and IR drop passed. The pending rows of the partition's slack and antenna
+were taken out before the run.
