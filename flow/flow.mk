@@ -161,7 +161,14 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/1_synth.odb: $(QUAD_VIEWS)/rww_quad.lef $(TOP_WORK)/stamps/synth
+# The top reads the partition's views from synthesis on, so it is rebuilt
+# when their content changes, not when they are only written again
+QUAD_VIEW_FILES = $(QUAD_VIEWS)/rww_quad.lef \
+    $(foreach corner,slow fast typ,$(QUAD_VIEWS)/rww_quad_$(corner).lib $(QUAD_VIEWS)/rww_quad_latency_$(corner).txt)
+$(TOP_WORK)/stamps/quad_views: $(QUAD_VIEWS)/rww_quad.lef FORCE
+	$(call stamp,$@,$(QUAD_VIEW_FILES))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/stamps/quad_views $(TOP_WORK)/stamps/synth
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/stamps/floorplan
@@ -194,7 +201,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/e
 	    run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_TOP) do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/final
+# The top's GDS holds the partition's, so a new partition GDS is merged again
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/stamps/final $(QUAD_RESULTS)/6_final.gds
 	$(ORFS_TOP) PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/scripts/pre_final.tcl do-finish do-gds
 
 # Timing and congestion of the placed levels

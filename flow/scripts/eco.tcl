@@ -100,6 +100,57 @@ proc eco_slacks {tag} {
     return [list $setup $hold]
 }
 
+# Loaded nets whose extraction is not whole
+# Detailed routing in this session reroutes parts of some nets (the top's
+# trunk nets with their wider rule, where its first pass found spacing
+# markers) and writes the new part into the net's wire without joining it
+# to the old part, so the extraction reads the net as open (run 26's top:
+# 5 nets with partial parasitics in sign-off's parasitics check). Such nets
+# are taken up whole and routed again.
+proc partial_nets {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "eco: no parasitic annotation report"
+    }
+    set nets [dict create]
+    set listed 0
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        incr listed
+        set driver [get_pins -quiet $name]
+        if {$driver eq "" && [get_ports -quiet $name] ne ""} {
+            set driver [sta::get_port_pin [get_ports $name]]
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net in {"" NULL}} {
+            continue
+        }
+        set loaded 0
+        set pins [$net connected_pin_iterator]
+        while {!$loaded && [$pins has_next]} {
+            set loaded [[$pins next] is_load]
+        }
+        $pins finish
+        if {$loaded} {
+            set db_net [sta::sta_to_db_net $net]
+            dict set nets [$db_net getName] $db_net
+        }
+    }
+    if {$listed != $unannotated + $partial} {
+        error "eco: $listed drivers listed, $unannotated unannotated and $partial partially annotated reported"
+    }
+    note "[dict size $nets] loaded nets without whole parasitics"
+    dict for {name net} $nets {
+        note "  $name"
+    }
+    return [dict values $nets]
+}
+
 # Antenna gate areas of each master's input pins, from the cell LEF
 set gate_area [dict create]
 foreach lef [concat $::env(SC_LEF)] {
@@ -307,7 +358,7 @@ proc route_args {} {
 
 # One round: edits, legalisation, incremental routing, and the flow's own
 # diode repair of what the new routes break
-proc eco_round {tag gates setup hold} {
+proc eco_round {tag gates setup hold opens} {
     set before [snapshot]
     global_route -start_incremental
     antenna_size $gates
@@ -321,6 +372,13 @@ proc eco_round {tag gates setup hold} {
     }
     eco_slacks "$tag, after repair (extracted nets, estimates on changed ones)"
     set nets [legalise_and_route $before]
+    foreach net $opens {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr nets
+    }
     global_connect
     global_route -end_incremental
     if {$nets > 0} {
@@ -376,17 +434,23 @@ proc route_detailed {} {
 eco_extract routed
 lassign [eco_slacks "routed database"] setup hold
 set gates [antenna_check routed]
+set opens [partial_nets]
 remove_fillers
 set rounds [env_or ECO_ROUNDS 3]
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {[dict size $gates] == 0 && $setup >= 0.0 && $hold >= 0.0} {
+    if {[dict size $gates] == 0 && $setup >= 0.0 && $hold >= 0.0 && [llength $opens] == 0} {
         note "round $round: nothing to mend"
         break
     }
-    eco_round "round $round" $gates $setup $hold
+    eco_round "round $round" $gates $setup $hold $opens
     eco_extract round$round
     lassign [eco_slacks "round $round, extracted"] setup hold
     set gates [antenna_check "round $round"]
+    set opens [partial_nets]
+}
+if {[dict size $gates] > 0 || $setup < 0.0 || $hold < 0.0 || [llength $opens] > 0} {
+    note "left after $rounds rounds: [dict size $gates] gate pins over the antenna ratio,\
+        [llength $opens] nets without whole parasitics, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
