@@ -73,7 +73,7 @@ QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl \
     corner_rc.tcl)
 QUAD_STAMP_route = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,antenna_margin.tcl)
 QUAD_STAMP_eco = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/eco.mk \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl corner_rc.tcl)
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl spef_opens.py corner_rc.tcl)
 QUAD_STAMP_final = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 
 $(TOP_WORK)/stamps/%: FORCE
@@ -90,7 +90,7 @@ TOP_STAMP_grt = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,pre
     top_balance.tcl corner_rc.tcl)
 TOP_STAMP_route = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
 TOP_STAMP_eco = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,eco.mk top_rc.tcl) \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl corner_rc.tcl)
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl spef_opens.py corner_rc.tcl)
 TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 
 # Partition

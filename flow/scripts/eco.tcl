@@ -81,6 +81,7 @@ proc eco_extract {tag} {
             >& [file join $::work extract_$tag.log]} message] || ![file exists $raw]} {
         error "eco: the extraction of $tag failed (see [file join $::work extract_$tag.log]): $message"
     }
+    spef_opens $raw $tag
     foreach {corner scale} {slow 1.12 fast 0.88} {
         set copy $raw.$corner
         exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $raw > $copy
@@ -100,55 +101,65 @@ proc eco_slacks {tag} {
     return [list $setup $hold]
 }
 
-# Loaded nets whose extraction is not whole
+# Nets whose extraction is not whole
 # Detailed routing in this session reroutes parts of some nets (the top's
 # trunk nets with their wider rule, where its first pass found spacing
 # markers) and writes the new part into the net's wire without joining it
-# to the old part, so the extraction reads the net as open (run 26's top:
-# 5 nets with partial parasitics in sign-off's parasitics check). Such nets
-# are taken up whole and routed again.
-proc partial_nets {} {
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        error "eco: no parasitic annotation report"
+# to the old part, or without reaching a port, so the extraction reads the
+# net as open (run 26's top: 5 nets with partial parasitics in sign-off's
+# parasitics check; run 27's: scan_clk without its port). Such nets are
+# taken up whole and routed again. flow/scripts/spef_opens.py reads the
+# extraction against the database's pin count of each routed net.
+proc spef_opens {spef tag} {
+    set expected [file join $::work expected_$tag.txt]
+    set handle [open $expected w]
+    set count 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins >= 2} {
+            puts $handle "[$net getName] $pins"
+            incr count
+        }
+    }
+    close $handle
+    if {[catch {exec python3 $::scripts/spef_opens.py $spef $expected} output]} {
+        error "eco: spef_opens.py failed on $spef: $output"
+    }
+    set lines [split [string trim $output] "\n"]
+    if {![regexp {^spef_opens: (\d+) of (\d+) nets open$} [lindex $lines end] -> open total]} {
+        error "eco: spef_opens.py gave no count: [lindex $lines end]"
     }
     set nets [dict create]
-    set listed 0
-    foreach line [split $annotation "\n"] {
-        if {![regexp {^ (\S+)$} $line -> name]} {
-            continue
+    foreach name [lrange $lines 0 end-1] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            foreach candidate [$::block getNets] {
+                if {[string map {\\ ""} [$candidate getName]] eq $name} {
+                    set net $candidate
+                    break
+                }
+            }
         }
-        incr listed
-        set driver [get_pins -quiet $name]
-        if {$driver eq "" && [get_ports -quiet $name] ne ""} {
-            set driver [sta::get_port_pin [get_ports $name]]
+        if {$net eq "NULL"} {
+            error "eco: spef_opens.py names $name, which is not in the database"
         }
-        set net [get_nets -quiet -of_objects $driver]
-        if {$net in {"" NULL}} {
-            continue
-        }
-        set loaded 0
-        set pins [$net connected_pin_iterator]
-        while {!$loaded && [$pins has_next]} {
-            set loaded [[$pins next] is_load]
-        }
-        $pins finish
-        if {$loaded} {
-            set db_net [sta::sta_to_db_net $net]
-            dict set nets [$db_net getName] $db_net
-        }
+        dict set nets [$net getName] $net
     }
-    if {$listed != $unannotated + $partial} {
-        error "eco: $listed drivers listed, $unannotated unannotated and $partial partially annotated reported"
+    if {[dict size $nets] != $open} {
+        error "eco: spef_opens.py counted $open nets and named [dict size $nets]"
     }
-    note "[dict size $nets] loaded nets without whole parasitics"
+    set ::eco_opens [dict values $nets]
+    note "$tag: $open of $total nets open in the extraction"
     dict for {name net} $nets {
         note "  $name"
     }
-    return [dict values $nets]
+}
+
+proc partial_nets {} {
+    return $::eco_opens
 }
 
 # Antenna gate areas of each master's input pins, from the cell LEF
