@@ -195,10 +195,17 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/stamps/grt
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/route
 	$(ORFS_TOP) do-5_2_route do-5_3_fillcell
 
+# The top's stage runs one session a mode (TOP_ECO_MODES), each on the last
+# one's database
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/eco
-	$(ORFS_TOP) $(TOP_ECO_ARGS) ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
-	    ECO_REPORT=$(TOP_REPORTS)/5_4_eco.txt ECO_RC_SCRIPT=$(PROJECT_DIR)/flow/lysithea_rww/top_rc.tcl \
-	    run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	input=$(TOP_RESULTS)/5_3_fillcell.odb; \
+	for mode in $(TOP_ECO_MODES); do \
+	    $(ORFS_TOP) $(TOP_ECO_ARGS) ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(TOP_RESULTS)/5_4_eco_$$mode.odb \
+	        ECO_REPORT=$(TOP_REPORTS)/5_4_eco_$$mode.txt ECO_RC_SCRIPT=$(PROJECT_DIR)/flow/lysithea_rww/top_rc.tcl \
+	        run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
+	    input=$(TOP_RESULTS)/5_4_eco_$$mode.odb; \
+	done; \
+	cp $$input $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP) do-5_route.sdc
 
 # The top's GDS holds the partition's, so a new partition GDS is merged again

@@ -170,3 +170,60 @@ The partition's sign-off run (``signoff run signoff/rww_quad.toml -j 6
 DRC clean, antenna passed, LVS matched, electrical clean, coverage, mutants
 and IR drop passed. The pending rows of the partition's slack and antenna
 were taken out before the run.
+
+The top of run 26 (rebuilt from synthesis on the partition's new views;
+its ECO stage added 21 ``sg13g2_dlygate4sd3_1`` and read hold in shift at
++0.060 ns) went into ``signoff run signoff/lysithea_rww.toml -j 10``, which
+passed slack (78 items) and electrical and failed ``parasitics``::
+
+    fail slow_1p08V_125C: 5 of 18732 loaded nets have no or partial parasitics (unrouted or open?):
+        scan_clk, scan_clk_trunk_1_net, hclk_trunk_3_net, clk_chan_root_net, clk_top_trunk_net
+
+These are the trunk nets with their wider rule. The stage's detailed
+routing had found spacing markers on Metal5 next to them in its first pass
+and rerouted parts of them; sign-off's SPEF shows a net whose resistor
+network falls into pieces (``clk_top_trunk_net``: the driver's node joins
+none of the load nodes). ``make handoff`` refused its views for the same
+nets (``4 loaded drivers without parasitics, the first: clk_chan_root/X``).
+That run was stopped.
+
+Run 27
+------
+
+From commit 4e4892e the stage reads ``report_parasitic_annotation`` after
+each extraction and routes again, whole, each loaded net that it names;
+make rebuilds the top when the content of the partition's views changes
+(``build/lysithea_rww/stamps/quad_views``), no longer when they are only
+written again, and merges the top's GDS again when the partition's GDS is
+new. The partition's stage gave the same database byte for byte (its GDS
+differs in its header's date). The top's stage:
+
+::
+
+    eco: routed database: worst setup 2.931 ns, worst hold -0.065 ns
+    eco: round 1, extracted: worst setup 2.928 ns, worst hold 0.060 ns
+    eco: 4 loaded nets without whole parasitics
+    eco:   clk_chan_root_net
+    eco:   clk_top_trunk_net
+    eco:   hclk_trunk_3_net
+    eco:   scan_clk_trunk_1_net
+    eco: round 2, extracted: worst setup 2.928 ns, worst hold 0.036 ns
+    eco: 0 loaded nets without whole parasitics
+
+Sign-off's parasitics check still failed on one net, ``scan_clk``, whose
+SPEF entry joins its two loads but has no ``*P`` connection to the port;
+the stage's annotation report had not named it. The run was stopped after
+its first checks.
+
+Run 28
+------
+
+From commit d058c02 the stage reads the extraction itself
+(``flow/scripts/spef_opens.py``): a net is open when its resistor network
+falls into pieces, or when its ``*CONN`` section lists fewer pins and ports
+than the database gives the net. Names are compared without escapes, since
+sign-off's SPEF writes ``u_rewrite_queue/write_ram`` where the database has
+``u_rewrite_queue\/write_ram``. On sign-off's SPEF of run 27 it named
+``scan_clk`` alone (1 of 18,732 nets), as sign-off did; on the partition's
+SPEF of run 26 it named none (0 of 52,819); on a file that is no SPEF it
+stopped with ``has no SPEF header or no net``.

@@ -15,7 +15,9 @@
 #   - hold below ECO_HOLD_MARGIN: repair_timing.
 # The session times one mode: ECO_MODE, a sign-off mode of the constraints
 # (the top's scan_shift, whose hold between the hclk and channel trees the
-# flow's own mode does not time), or the flow's mode when unset.
+# flow's own mode does not time), or the flow's mode (func_full with scan_en
+# free) when unset or 'flow'. Make runs one session a mode, each on the
+# last one's database.
 # Changed and new cells are legalised with every other cell held, their nets'
 # wires are taken up, and global and detailed routing run incrementally. The
 # antenna check and the extraction follow, and one more sizing round if a
@@ -33,7 +35,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
-if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ni {"" flow}} {
     set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
 }
 read_sdc $::env(SDC_FILE)
@@ -406,7 +408,34 @@ proc eco_round {tag gates setup hold opens} {
 # up. Reading a routed database, the router rejects some pin-access stubs
 # that it wrote itself (DRT-1010, a non-orthogonal wire between two
 # orthogonal paths of one layer, at SRAM pins); those nets are routed again.
+#
+# The router also reads the existing wires of nets with a non-default rule
+# (the top's trunks) against that rule's spacing: on the top's unchanged
+# routed database of run 26 its first pass found 92 spacing markers (30 on
+# Metal5, 40 on Metal1 at the trunk buffers' pins), and 1 with the rules
+# taken off, and it rerouted parts of the trunks to clear them (run 28's
+# top: output setup -0.103 ns from the rerouted trunk). The rules are taken
+# off the nets for the router's run and given back after it, so that the
+# router keeps the trunks' routed wires as they are.
 proc route_detailed {} {
+    set rules {}
+    foreach net [$::block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    set result [catch {route_detailed_attempts} message]
+    foreach {net rule} $rules {
+        $net setNonDefaultRule $rule
+    }
+    if {$result} {
+        error $message
+    }
+}
+
+proc route_detailed_attempts {} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}[route_args]} message]
