@@ -369,6 +369,60 @@ proc route_args {} {
     return $args
 }
 
+# Output setup misses that repair_timing leaves: the launching register's
+# clock comes through the top's balance chain (clock_balance_*, sg13g2_buf_2
+# stages that set its group against the others). The last such stage ahead
+# of the register takes the next drive up, which brings the launch a few
+# tens of picoseconds earlier for the register's whole group (run 29's top:
+# the rw_req_* outputs 6 ps short after repair_timing, whose buffering of
+# the register's output failed, RSZ-0075). The extraction that follows
+# times every path of the group again, hold too.
+proc output_clock_size {} {
+    set sized {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        if {![$pin is_top_level_port]} {
+            continue
+        }
+        set start [[$path_end path] start_path]
+        set launch [sta::sta_to_db_inst [[$start pin] instance]]
+        set inst $launch
+        for {set depth 0} {$depth < 30 && $inst ne "NULL"} {incr depth} {
+            set input ""
+            foreach name {CLK A GATE} {
+                set term [$inst findITerm $name]
+                if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+                    set input $term
+                    break
+                }
+            }
+            if {$input eq ""} {
+                break
+            }
+            set driver "NULL"
+            foreach term [[$input getNet] getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            set inst $driver
+            if {$inst ne "NULL" && [string match clock_balance_* [$inst getName]] &&
+                [[$inst getMaster] getName] eq "sg13g2_buf_2"} {
+                if {[lsearch -exact $sized [$inst getName]] < 0} {
+                    set touch [$inst isDoNotTouch]
+                    $inst setDoNotTouch 0
+                    $inst swapMaster [$::db findMaster sg13g2_buf_4]
+                    $inst setDoNotTouch $touch
+                    lappend sized [$inst getName]
+                    note "  [get_full_name $pin]: [$inst getName] ahead of [$launch getName] to sg13g2_buf_4"
+                }
+                break
+            }
+        }
+    }
+    return [llength $sized]
+}
+
 # One round: edits, legalisation, incremental routing, and the flow's own
 # diode repair of what the new routes break
 proc eco_round {tag gates setup hold opens} {
@@ -378,6 +432,9 @@ proc eco_round {tag gates setup hold opens} {
     if {$setup < $::setup_margin} {
         repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal -skip_gate_cloning \
             -max_buffer_percent 1 -max_utilization 90
+        if {[sta::worst_slack -max] < 0.0} {
+            output_clock_size
+        }
     }
     if {$hold < $::hold_margin} {
         repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0 -max_buffer_percent 1 \
