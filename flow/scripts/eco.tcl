@@ -370,15 +370,17 @@ proc route_args {} {
 }
 
 # Output setup misses that repair_timing leaves: the launching register's
-# clock comes through the top's balance chain (clock_balance_*, sg13g2_buf_2
-# stages that set its group against the others). The last such stage ahead
-# of the register takes the next drive up, which brings the launch a few
-# tens of picoseconds earlier for the register's whole group (run 29's top:
-# the rw_req_* outputs 6 ps short after repair_timing, whose buffering of
-# the register's output failed, RSZ-0075). The extraction that follows
-# times every path of the group again, hold too.
-proc output_clock_size {} {
-    set sized {}
+# clock comes through the top's balance chain (clock_balance_*, single-load
+# sg13g2_buf_2 stages that set its group against the others). The last such
+# stage ahead of the register is taken out, which brings the launch of the
+# register's whole group about one stage earlier, and the net ahead of it
+# is routed again (run 29's top: the rw_req_* outputs 6 ps short after
+# repair_timing, whose buffering of the register's output failed, RSZ-0075;
+# the next drive on that stage made them later, -0.032 ns, in run 30's
+# trial). Hold is timed again before the round's hold repair.
+set ::extra_nets {}
+proc output_clock_stage {} {
+    set removed 0
     foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
         set pin [$path_end pin]
         if {![$pin is_top_level_port]} {
@@ -399,28 +401,34 @@ proc output_clock_size {} {
             if {$input eq ""} {
                 break
             }
+            set net [$input getNet]
             set driver "NULL"
-            foreach term [[$input getNet] getITerms] {
+            foreach term [$net getITerms] {
                 if {[$term isOutputSignal]} {
                     set driver [$term getInst]
                 }
             }
-            set inst $driver
-            if {$inst ne "NULL" && [string match clock_balance_* [$inst getName]] &&
-                [[$inst getMaster] getName] eq "sg13g2_buf_2"} {
-                if {[lsearch -exact $sized [$inst getName]] < 0} {
-                    set touch [$inst isDoNotTouch]
-                    $inst setDoNotTouch 0
-                    $inst swapMaster [$::db findMaster sg13g2_buf_4]
-                    $inst setDoNotTouch $touch
-                    lappend sized [$inst getName]
-                    note "  [get_full_name $pin]: [$inst getName] ahead of [$launch getName] to sg13g2_buf_4"
-                }
+            if {$driver ne "NULL" && [string match clock_balance_* [$driver getName]] &&
+                [llength [$net getITerms]] == 2} {
+                set upstream [[$driver findITerm A] getNet]
+                set name [$driver getName]
+                set touch [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $driver setDoNotTouch 0
+                $input disconnect
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                $input connect $upstream
+                $inst setDoNotTouch $touch
+                lappend ::extra_nets $upstream
+                note "  [get_full_name $pin]: $name ahead of [$launch getName] taken out"
+                incr removed
                 break
             }
+            set inst $driver
         }
     }
-    return [llength $sized]
+    return $removed
 }
 
 # One round: edits, legalisation, incremental routing, and the flow's own
@@ -430,18 +438,30 @@ proc eco_round {tag gates setup hold opens} {
     global_route -start_incremental
     antenna_size $gates
     if {$setup < $::setup_margin} {
-        repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal -skip_gate_cloning \
-            -max_buffer_percent 1 -max_utilization 90
-        if {[sta::worst_slack -max] < 0.0} {
-            output_clock_size
+        if {[catch {repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal -skip_gate_cloning \
+                -max_buffer_percent 1 -max_utilization 90} message]} {
+            note "$tag: repair_timing stopped: $message"
+        }
+        if {[sta::worst_slack -max] < 0.0 && [output_clock_stage] > 0} {
+            set hold [sta::worst_slack -min]
         }
     }
     if {$hold < $::hold_margin} {
-        repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0 -max_buffer_percent 1 \
-            -max_utilization 90
+        if {[catch {repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0 -max_buffer_percent 1 \
+                -max_utilization 90} message]} {
+            note "$tag: repair_timing -hold stopped: $message"
+        }
     }
     eco_slacks "$tag, after repair (extracted nets, estimates on changed ones)"
     set nets [legalise_and_route $before]
+    foreach net $::extra_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr nets
+    }
+    set ::extra_nets {}
     foreach net $opens {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
