@@ -227,3 +227,80 @@ sign-off's SPEF writes ``u_rewrite_queue/write_ram`` where the database has
 ``scan_clk`` alone (1 of 18,732 nets), as sign-off did; on the partition's
 SPEF of run 26 it named none (0 of 52,819); on a file that is no SPEF it
 stopped with ``has no SPEF header or no net``.
+
+In run 28 the stage found the 5 nets, as sign-off had, and routed them
+again whole; sign-off's parasitics check then passed (3 of 3) and its slack
+check failed on the top's outputs::
+
+    fail output_setup/func_full/slow_1p08V_125C: -0.10315 ns (at least 0),
+        u_rewrite_queue/rw_req_tag[15]$_DFFE_PN0P_/Q to rw_req_tag[15]; 32 of 87 endpoints miss
+
+The rerouted trunks (``clk_top_trunk_net`` and ``clk_chan_root_net`` among
+them) had made the rewrite registers' clock later (3.944 ns at the register
+against about 3.75 ns before). The run was stopped.
+
+The router's reading of the trunks was then tried alone: a detailed route
+of the top's routed database of run 26 with nothing changed
+(``-droute_end_iter 1``, 4 threads) found 92 spacing markers in its first
+pass (Metal1 40, Metal2 17, Metal3 4, Metal5 30, TopMetal1 1, all at the
+trunk nets and the partition clock pins, e.g. ``clk_slow_trunk_1_net`` on
+Metal5), where the route step had ended with none, and 1 marker
+(``clk_full_trunk_2_net`` on TopMetal1) with the nets' non-default rules
+taken off. The stage now takes the rules off for the router's run and gives
+them back after it (commit b98b58f), and the top's stage runs a second
+session in the flow's own mode after the one in ``scan_shift``, so that it
+sees what its routes do to the functional paths.
+
+Run 29
+------
+
+With the rules off, the router reopened only ``scan_clk`` (routed again
+whole in the next round), and the shift session ended at hold +0.057 ns.
+The flow-mode session then read the ``rw_req_*`` outputs 6 ps short
+(-0.006 ns, 4 endpoints), which ``repair_timing`` could not mend
+(RSZ-0075 on the registers' outputs, RSZ-0062). The launching registers are
+already ``sg13g2_sdfrbpq_2`` behind an ``sg13g2_buf_8`` port buffer; their
+clock arrives through ``clock_balance_217`` (an ``sg13g2_buf_2`` balance
+stage ahead of the rewrite queue's clock gate). From commit 258ad7b such a
+miss takes the next drive on the last balance stage ahead of the launching
+register, which moves that gate's group a little earlier, and the round's
+extraction times it again, hold included. Run 29 was not signed off.
+
+Run 30
+------
+
+Commit 258ad7b gave that stage the next drive up (``sg13g2_buf_4``) in the
+flow-mode session. The outputs came out later, not earlier (-0.032 ns after
+the round's extraction, 9 endpoints), and ``repair_timing`` in the next
+round stopped on RSZ-0074 (no tree from the global routes for a net of the
+rewrite queue). The partition's stage in this run again gave the same
+database, and its sign-off run (``-j 5 --record``) was made on its GDS.
+
+Run 31
+------
+
+From commit e29afc8 the stage takes that balance stage out instead, and a
+stop of ``repair_timing`` is noted rather than fatal. The top's stage was
+run by ``make top-final`` with the partition's views and GDS of run 30 held
+(``-o`` on both: the partition's stage is unchanged in what it does, and
+its database is the same byte for byte in runs 26 to 30). From the two
+sessions' logs:
+
+::
+
+    scan_shift
+    eco: routed database: worst setup 2.931 ns, worst hold -0.065 ns
+    eco: round 1, after repair (extracted nets, estimates on changed ones): worst setup 2.931 ns, worst hold 0.054 ns
+    eco: 21 cells changed or added, 21 placed anew, 42 nets to route again
+    eco: round1: 1 of 18732 nets open in the extraction
+    eco:   scan_clk
+    eco: round 2, extracted: worst setup 2.931 ns, worst hold 0.057 ns
+    eco: round2: 0 of 18732 nets open in the extraction
+
+    flow (func_full with scan_en free)
+    eco: routed database: worst setup -0.006 ns, worst hold 0.042 ns
+    eco:   rw_req_tag[15]: clock_balance_217 ahead of u_rewrite_queue\/rw_req_tag\[15\]$_DFFE_PN0P_ taken out
+    eco: round 1, after repair (extracted nets, estimates on changed ones): worst setup 0.127 ns, worst hold 0.053 ns
+    eco: round1: 0 of 18731 nets open in the extraction
+    eco: round 1, extracted: worst setup 0.105 ns, worst hold 0.053 ns
+    eco: round 2: nothing to mend
