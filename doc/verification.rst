@@ -207,6 +207,23 @@ Own checks
    * - IR feed points
      - ``python3 floorplan/power_sources.py ... --check``
      - a moved feed point
+   * - nets open in an extraction (the ECO stage's)
+     - ``python3 flow/scripts/spef_opens.py SPEF EXPECTED``
+     - sign-off's SPEF of run 27, where it named ``scan_clk`` as sign-off's
+       parasitics check did; a file that is no SPEF
+   * - antenna report reader (the ECO stage's)
+     - ``antenna_gates`` in ``flow/scripts/eco.tcl``
+     - a report with a garbled ratio line (run by hand with ``tclsh``, see
+       ``runs/24_eco_stage.rst``)
+
+On the final layouts of runs 30 and 31 (commit e29afc8), ``make measure``
+passed the switch simulation at the slow, typical and fast corners
+(shortest phase 4.334, 4.331 and 4.334 ns, longest switch 5.02 ``clk_slow``
+cycles), shifted every chain (4 chains of 5,611 flops in the partition, 20
+chains of 25,209 flops in the chip), and found nothing on TopMetal2 and
+nothing in the keep-out. Flat timing met setup in every mode and hold in
+function, and missed hold in ``scan_shift`` at the fast corner by 0.007 ns
+at the output ``rw_req_valid``.
 
 On the final layouts of runs 10 and 11, the switch simulation passed at the
 slow and fast corners (min phase 4.332 and 4.337 ns, longest switch 5.02 and

@@ -304,3 +304,67 @@ sessions' logs:
     eco: round1: 0 of 18731 nets open in the extraction
     eco: round 1, extracted: worst setup 0.105 ns, worst hold 0.053 ns
     eco: round 2: nothing to mend
+
+``signoff run signoff/lysithea_rww.toml -j 10 --record`` on run 31's top
+(5,164 s, most of it DRC) passed 29 checks: slack (78 items; setup
++0.105 ns, the worst the output ``rw_req_tag[15]``, hold +0.053 ns),
+parasitics, electrical, antenna, clocks, DRC 0 markers, LVS matched, IR
+drop 0.056%, coverage, mutants 96.7% and 90%, and failed ``levels``::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+        fail rww_quad: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL lysithea_rww (not signed off): 29 passed; failed: levels
+
+The top's run had started at 09:40, while the partition's run 30 on the
+same GDS (SIGNOFF PASS, report written at 09:49) was still going. ``signoff
+run signoff/lysithea_rww.toml --only levels --out build/signoff/top_levels31``
+afterwards passed ``levels`` (1 of 1). A whole run on the same layout (run 32) was started at 11:11 and stopped
+at 11:24: a ``make images`` meant to leave the layouts alone named the GDS
+files to hold by a relative path, so make did not match them and ran the
+partition's ECO stage again (its stamp had changed with commit e29afc8; the
+database came out the same byte for byte), wrote the partition's GDS again
+(a new header date, so a new hash) and merged the top's GDS again, under
+the running sign-off. Run 33 signs off the partition's new GDS and then the
+top, whole, and is recorded when it ends.
+
+``make measure`` on the layouts of runs 30 and 31: flat ``clk_chan`` 3.640
+to 4.171 ns at the slow corner (0.531 ns) and 0.396 ns at the fast one in
+every mode, ``hclk`` 0.462 and 0.203 ns, ``scan_clk`` over both trees in
+shift 0.718 ns; flat setup +0.073 ns (``func_full``), +1.099 ns
+(``func_slow``), +2.931 ns (shift); flat hold +0.053 ns in function and
+-0.007 ns in shift at the fast corner (the output ``rw_req_valid``, 1
+endpoint). Scan shift through 20 chains and 25,209 flops passed, the rate
+switch passed at three corners (4.334, 4.331 and 4.334 ns, 5.02 cycles), the
+layout checks passed. ``make handoff`` wrote every view; its timing models
+agree with the layout within 25 ps in 9 modes and corners and the abstract
+check passed. The stricter antenna deck read 0 markers on the top's GDS.
+``signoff run signoff/rww_quad.toml -j 4 --release --out
+build/signoff/rww_quad_release`` ended SIGNOFF PASS rww_quad (30 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (runs 20 and 24)
+     - after (runs 30 and 31)
+   * - partition setup, slow
+     - -0.147 ns (3 endpoints)
+     - +0.073 ns
+   * - partition antenna (sign-off)
+     - 2 nets
+     - none
+   * - top hold in shift, fast
+     - -0.069 ns (32 endpoints)
+     - met (sign-off's slack check, 78 of 78)
+   * - top setup, slow
+     - +0.114 ns
+     - +0.105 ns
+   * - flat ``clk_chan`` spread, slow / fast
+     - 0.664 / 0.448 ns
+     - 0.531 / 0.396 ns
+   * - flat hold in shift, fast
+     - -0.069 ns (37 endpoints)
+     - -0.007 ns (1 endpoint)
+   * - sign-off verdicts
+     - partition FAIL (stale row; slack, antenna open); top OPEN
+     - partition PASS (runs 26, 30, release run); top FAIL on ``levels`` only

@@ -251,6 +251,33 @@ area after placement or routing, without the macros.
      - 0
      - 0
      - 816,025
+   * - :doc:`24_eco_stage` (run 28)
+     - ``lysithea_rww``
+     - GDS, sign-off (stopped)
+     - -0.10
+     -
+     - 
+     - 0
+     -
+     -
+   * - :doc:`24_eco_stage` (run 30)
+     - ``rww_quad``
+     - GDS, sign-off (PASS)
+     - +0.07
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     - 816,025
+   * - :doc:`24_eco_stage` (run 31)
+     - ``lysithea_rww``
+     - GDS, sign-off (FAIL on levels only)
+     - +0.10
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     - 356,279
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:
