@@ -1,14 +1,14 @@
 Release 1.0 notes (draft)
 =========================
 
-The top ``lysithea_rww`` is not signed off yet, and no release has been made.
+Both levels are signed off on the layouts of commit e29afc8 (run 33), and no release has been made yet.
 
 The release run from a clean clone has not been made, so there is no
 release 1.0 yet; these notes describe the layouts of commit e29afc8, built
 by the project's own make in its build folder (partition run 30, top run 31;
 the records in ``runs/24_eco_stage.rst`` say how each stage was run). The
 partition ``rww_quad`` ended its whole sign-off run with SIGNOFF PASS (29
-checks passed). The top ``lysithea_rww`` ended its whole run (run 31) with SIGNOFF FAIL on ``levels`` alone, judged before the partition's run of the same GDS had ended (29 checks passed; ``levels`` alone passes since); whole reruns of both levels on the same layouts (run 33) were started. The README gives their figures, and
+checks passed). The top ``lysithea_rww`` ended its whole run (run 31) with SIGNOFF FAIL on ``levels`` alone, judged before the partition's run of the same GDS had ended (29 checks passed; ``levels`` alone passes since); Run 33 repeated both whole runs on the same layouts and ended SIGNOFF PASS at both levels, the top's ``levels`` included. The README gives their figures, and
 ``signoff/pending`` the open items.
 
 The commit of release 1.0 and its run are entered here when that run is made.
@@ -124,9 +124,9 @@ whole. Setup is taken at the slow corner, and hold at the corner named.
      - met
    * - levels, top
      - the partition's own run passes on the same GDS
-     - failed in run 31, judged before the partition's run 30 of the same GDS had ended; passes alone since
-     - run 31
-     - open
+     - passed (run 33); failed in run 31, judged before the partition's run of the same GDS had ended
+     - run 33
+     - met
    * - antenna, sign-off
      - no miss
      - none at either level

@@ -368,3 +368,11 @@ build/signoff/rww_quad_release`` ended SIGNOFF PASS rww_quad (30 passed).
    * - sign-off verdicts
      - partition FAIL (stale row; slack, antenna open); top OPEN
      - partition PASS (runs 26, 30, release run); top FAIL on ``levels`` only
+
+Run 33
+------
+
+``signoff run signoff/rww_quad.toml -j 8 --record`` on the partition's GDS
+as make had last written it ended SIGNOFF PASS rww_quad (29 passed) at
+11:46; ``signoff run signoff/lysithea_rww.toml -j 12 --record`` then ended
+**SIGNOFF PASS lysithea_rww: 30 passed** at 13:15 (DRC 5,297 s; ``levels`` passed on the partition's run of the same GDS). Both levels are signed off on these layouts.

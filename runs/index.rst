@@ -278,6 +278,15 @@ area after placement or routing, without the macros.
      - 0
      - 0
      - 356,279
+   * - :doc:`24_eco_stage` (run 33)
+     - both levels
+     - GDS, sign-off (PASS at both)
+     - +0.07 / +0.10
+     - 0.00
+     - +0.05 / +0.05
+     - 0
+     - 0 / 0
+     -
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:

@@ -11,7 +11,7 @@ lysithea_rww,exceptions,10
 lysithea_rww,hold_slack_ns,0.052552
 lysithea_rww,max_delays_ns,31.7
 lysithea_rww,period_ns,8.68
-lysithea_rww,power_mw,6.50461
+lysithea_rww,power_mw,204.479
 lysithea_rww,setup_slack_ns,0.104833
 lysithea_rww,synth_cells,13148
 lysithea_rww,timed_endpoints,24510

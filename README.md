@@ -12,14 +12,14 @@ more SRAMs).
 
 ![Routed top: the four partitions with their cells by track, the write packer and the side strips; the top strip with its units and SRAMs; the clock trunks, partition branches and partition spines in red](runs/images/lysithea_rww_routed.png)
 
-The partition is **signed off**; the top is **not yet signed off**: its whole sign-off run on the final layout (run 31) passed every check but `levels`, which it judged before the partition's own run of the same GDS had ended. `levels` alone passes since (`--only levels`), and the partition's and the top's whole runs are being repeated on the same layouts (run 33).
+Both levels are **signed off** on the layouts of commit e29afc8: SIGNOFF PASS for `rww_quad` and for `lysithea_rww` in their whole runs of run 33 (the top with `levels`, on the partition's run of the same GDS), in all three modes. Release 1.0 from a clean clone is not yet made.
 
 Both levels are routed to GDS at full size with the ECO stage, and each has
 been through a whole sign-off run in all three modes.
 The partition (`rww_quad`) is **signed off**: SIGNOFF PASS in run 26 and
 again in run 30 on the same database (29 checks passed; setup +0.073 ns,
 hold +0.050 ns, DRC 0 markers, LVS matched, IR drop 0.102%).
-The top (`lysithea_rww`, run 31) passed 29 checks: setup +0.105 ns and hold +0.053 ns in every mode, electrical, parasitics and antenna clean, DRC 0 markers, LVS matched, IR drop 0.056%; it failed only `levels`, as above.
+The top (`lysithea_rww`, run 31) passed 29 checks: setup +0.105 ns and hold +0.053 ns in every mode, electrical, parasitics and antenna clean, DRC 0 markers, LVS matched, IR drop 0.056%; it failed only `levels`, judged before the partition's own run of the same GDS had ended; run 33 repeated both whole runs and ended SIGNOFF PASS at both levels.
 Over the flat chip `clk_chan` spreads 0.531 ns at the slow corner and
 0.396 ns at the fast one, within its 0.7 ns (run 31). The figures come from
 the layouts of commit e29afc8 (partition run 30, top run 31); see
@@ -91,9 +91,6 @@ Closed in this round (issue of closure):
 
 Open (the sign-off and own-check items also in `signoff/pending`, with their figures):
 
-- The top's `levels` check (run 31), judged before the partition's own run
-  of the same GDS had ended; it passes alone since, and the whole run is
-  being repeated on the same layout (run 33).
 - Flat timing in `scan_shift` at the fast corner: the output `rw_req_valid`
   misses its 0 ns minimum output delay by 0.007 ns over the flat chip, where
   the top's own sign-off run, timing the partitions by their views, met it
