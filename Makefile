@@ -30,9 +30,9 @@ TOP_SIGNOFF_OUT := $(BUILD_DIR)/signoff/lysithea_rww
 .PHONY: signoff measure clock-tables layout-checks
 signoff:
 	$(MAKE) NUM_CORES=$(SIGNOFF_THREADS) quad-final
-	signoff run signoff/rww_quad.toml
+	signoff run signoff/rww_quad.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) NUM_CORES=$(SIGNOFF_THREADS) top-final
-	signoff run signoff/lysithea_rww.toml
+	signoff run signoff/lysithea_rww.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) measure
 
 # The project's own measurements of the final layouts

@@ -9,5 +9,11 @@
 # session's routes broke there (run 28: the output setup of rw_req_* at
 # -0.103 ns after the router had rerouted a trunk); a session that finds
 # nothing below 0 changes nothing. Setup is repaired to 0.02 ns.
+# In scan_shift the outputs keep 0.10 ns more hold (ECO_OUTPUT_HOLD_EXTRA):
+# their budgets count from the mean clock arrival at the registers, which
+# over the flat chip lies 0.130 ns later at the fast corner than over the
+# top's own registers (make flat-timing on the layouts of e29afc8:
+# rw_req_valid -0.007 ns flat, +0.123 ns in the top's sign-off). With the
+# 0.05 ns hold margin, each output then keeps about 0.02 ns flat.
 TOP_ECO_MODES = scan_shift flow
-TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=0.05 ECO_ANTENNA_TARGET=0.8 ECO_ROUNDS=3
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=0.05 ECO_OUTPUT_HOLD_EXTRA=0.10 ECO_ANTENNA_TARGET=0.8 ECO_ROUNDS=3

@@ -53,6 +53,31 @@ proc env_or {name default} {
 set setup_margin [env_or ECO_SETUP_MARGIN 0.05]
 set hold_margin [env_or ECO_HOLD_MARGIN 0.02]
 set antenna_target [env_or ECO_ANTENNA_TARGET 0.8]
+
+# Output hold in scan_shift against the whole chip's mean clock arrival
+# In scan_shift the constraints count the output budgets from the mean clock
+# arrival at the registers (at_mean_arrival). A top's session sees only the
+# top's own registers, since the partitions are abstracts, and their mean
+# lies earlier than the mean over every register of the flat chip, which is
+# where the chip's reference stands (make flat-timing on the layouts of
+# e29afc8: rw_req_valid +0.123 ns in the top's sign-off against -0.007 ns
+# flat, 0.130 ns apart). With ECO_OUTPUT_HOLD_EXTRA set, a scan_shift session
+# takes that much off the minimum output delay of every output port, from
+# the reference pin that the constraints chose, so that hold repair pads the
+# outputs that the flat chip would miss. Only this session's timing changes;
+# the constraints that sign-off and the views read are not touched.
+set output_hold_extra [env_or ECO_OUTPUT_HOLD_EXTRA 0.0]
+if {$output_hold_extra > 0.0 && [info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "scan_shift"} {
+    set chosen [array names ::clock_arrival::chosen scan_clk,*]
+    if {[llength $chosen] != 1} {
+        error "eco: expected one reference pin of scan_clk from the constraints, found [llength $chosen]"
+    }
+    set reference $::clock_arrival::chosen([lindex $chosen 0])
+    set_output_delay -min [expr {-$output_hold_extra}] -clock scan_clk -reference_pin $reference \
+        -add_delay [all_outputs]
+    puts [format "eco: minimum output delay -%.3f ns on every output from %s in this session" \
+        $output_hold_extra [get_full_name $reference]]
+}
 set work [file join $::env(RESULTS_DIR) eco]
 file mkdir $work
 set report_lines {}
