@@ -64,13 +64,15 @@ First review
      - high
      - Scripted trunks on Metal5 and TopMetal1 with large buffers every 600 to
        1,000 um, a spine per partition, a budget of 3.2 ns.
-     - insertion and skew table per mode from the routed databases (runs 10
-       and 11): 2.94 to 4.06 ns on ``clk_chan`` over the flat chip at the slow
-       corner, under 5.1 ns in every mode, a mean of 3.53 ns against the
-       planned 3.3 ns and 1.13 ns of spread against 0.7 ns (open); ``hclk``
-       0.45 ns. No layer is forced on the trunks: the router may use Metal3 to
-       TopMetal1 for clocks, and TopMetal1 carries 163 um of wire in the whole
-       top, so the trunks do not run on TopMetal1 as planned
+     - insertion and skew table per mode from the routed databases. Runs 10
+       and 11: 2.94 to 4.06 ns on ``clk_chan`` over the flat chip at the slow
+       corner and 1.13 ns of spread against 0.7 ns, with the trunks not on
+       TopMetal1 (163 um of it in the whole top). Release 1.0 run
+       (``make measure``, ``runs/26_release_1_0.rst``): 3.640 to 4.171 ns
+       at the slow corner, 0.531 ns of spread (0.396 ns fast) in every mode,
+       under 5.1 ns; ``hclk`` 0.462 ns; the trunks on Metal5 and TopMetal1
+       with a non-default rule. The mean, 3.99 ns, stays above the planned
+       3.3 ns
    * - R7
      - The TopMetal1 grid never reached the SRAM supply pins, which are upright
        Metal4 stripes under an obstruction.
@@ -115,8 +117,9 @@ First review
        for them.
      - hold slack on ``det_*``, ``fmt_*`` and ``rw_req_ready`` after routing:
        met at the top's ports in every mode and corner (run 11); inside the
-       partition ``det_bit[3]`` misses by 0.066 ns at the fast corner (run 10,
-       open)
+       partition ``det_bit[3]`` missed by 0.066 ns at the fast corner (run
+       10). Release 1.0 run: partition hold +0.050 ns and top hold +0.053 ns
+       in every mode at the fast corner, flat chip +0.005 ns in shift
 
 Second review
 -------------

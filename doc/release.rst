@@ -1,17 +1,17 @@
-Release 1.0 notes (draft)
-=========================
+Release 1.0 notes
+=================
 
-Both levels are signed off on the layouts of commit e29afc8 (run 33), and no release has been made yet.
-
-The release run from a clean clone has not been made, so there is no
-release 1.0 yet; these notes describe the layouts of commit e29afc8, built
-by the project's own make in its build folder (partition run 30, top run 31;
-the records in ``runs/24_eco_stage.rst`` say how each stage was run). The
-partition ``rww_quad`` ended its whole sign-off run with SIGNOFF PASS (29
-checks passed). The top ``lysithea_rww`` ended its whole run (run 31) with SIGNOFF FAIL on ``levels`` alone, judged before the partition's run of the same GDS had ended (29 checks passed; ``levels`` alone passes since); Run 33 repeated both whole runs on the same layouts and ended SIGNOFF PASS at both levels, the top's ``levels`` included. The README gives their figures, and
-``signoff/pending`` the open items.
-
-The commit of release 1.0 and its run are entered here when that run is made.
+Release 1.0 is commit 6f2bdd4. Both levels are signed off: one build from a
+clean clone with an empty ``build/`` (``runs/26_release_1_0.rst``) gave
+SIGNOFF PASS for ``rww_quad`` (29 checks passed) and for ``lysithea_rww``
+(31 checks passed, ``levels`` included) in ``func_full``, ``func_slow``
+and ``scan_shift``, and SIGNOFF PASS again under ``--release`` at both levels
+(30 and 31 checks passed, the locked limits compared).
+``make measure`` in the same run passed every own check: flat timing in every
+mode and corner, the clock tables, scan shift through all 20 chains, the
+rate-switch simulation at three corners and the layout checks. ``make
+handoff`` wrote every view, and its checks of the timing models and the
+abstract passed.
 
 Contents
 --------
@@ -27,15 +27,15 @@ clock, constrain, power and test the block.
 Making the views
 ----------------
 
-Run these from a clean checkout with the installed tools and the kit in
-``$PDK_ROOT``:
+Run these from a clean checkout of commit 6f2bdd4 with the installed tools
+and the kit in ``$PDK_ROOT``:
 
 .. code-block:: sh
 
    make signoff
    make handoff
-   signoff run signoff/rww_quad.toml --release
-   signoff run signoff/lysithea_rww.toml --release
+   signoff run signoff/rww_quad.toml --release --out build/signoff/rww_quad_release
+   signoff run signoff/lysithea_rww.toml --release --out build/signoff/lysithea_rww_release
 
 ``make signoff`` builds both levels to GDS at 8 threads, runs sign-off on
 each and then the project's own measurements (``make measure``). ``make
@@ -43,21 +43,23 @@ handoff`` writes the views into ``build/handoff``: the GDS with the
 partitions merged, the LEF abstract, the final netlists of both levels, their
 SPEF at the slow, typical and fast corners, an SDC for each of ``func_full``,
 ``func_slow`` and ``scan_shift``, a Liberty timing model for each mode and
-corner, and the pin order. The two ``--release`` runs must end with SIGNOFF
-PASS, with nothing left open, before the views are released.
+corner, and the pin order. The stages run at a fixed thread count, so a
+rebuild repeats the layout: the release run's databases are the same files,
+byte for byte, as those of the project's own build of the same commit.
 
 Figures
 -------
 
-Every figure of the release stands in this table, which is updated as a
-whole. Setup is taken at the slow corner, and hold at the corner named.
+Every figure of the release stands in this table, from the release run
+unless the source names another. Setup is taken at the slow corner, and hold
+at the corner named.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - today
+     - release 1.0
      - source
      - status
    * - throughput, 16 tracks
@@ -72,19 +74,14 @@ whole. Setup is taken at the slow corner, and hold at the corner named.
      - met
    * - setup, every mode
      - met
-     - partition +0.073 ns, top +0.105 ns, flat chip +0.073 ns
-     - runs 30 and 31, ``make flat-timing``
+     - partition +0.073 ns, top +0.036 ns (``rw_req_valid``), flat chip +0.036 ns
+     - sign-off ``slack``, ``make flat-timing``
      - met
-   * - hold, partition and top
+   * - hold, every mode and corner
      - met
-     - partition +0.050 ns, top +0.053 ns
-     - runs 30 and 31
+     - partition +0.050 ns, top +0.053 ns, flat chip +0.053 ns in function and +0.005 ns in shift (fast)
+     - sign-off ``slack``, ``make flat-timing``
      - met
-   * - hold, flat chip
-     - met
-     - +0.053 ns fast in function; -0.007 ns fast in shift (``rw_req_valid``)
-     - ``make flat-timing``
-     - open
    * - insertion delay, every mode
      - at most 5.1 ns
      - 4.171 ns at most on ``clk_chan`` (slow), 4.060 ns in shift
@@ -102,42 +99,41 @@ whole. Setup is taken at the slow corner, and hold at the corner named.
      - met
    * - insertion at the rewrite request registers
      - at most 3.70 ns
-     - 3.736 ns (``rw_req_tag[15]``), outputs +0.105 ns
-     - run 31, ``func_full`` slow
+     - 3.73 to 3.77 ns over the flat chip; outputs +0.036 ns
+     - ``runs/25_shift_output_hold.rst`` (run 35, the same layout)
      - open
    * - electrical
      - no miss
      - none at either level
-     - runs 30 and 31
+     - sign-off ``electrical``
      - met
    * - static IR drop
      - at most 1.5% a level
-     - partition 0.102% (1.23 mV), top 0.056% (0.67 mV), on the chip grid that
+     - partition 0.102% (1.23 mV), top 0.066% (0.79 mV), on the chip grid that
        :doc:`integration` assumes
-     - runs 30 and 31
+     - sign-off ``ir``
      - met
    * - DRC and LVS
      - clean
-     - partition 0 markers and matched, top 0 markers and matched; density not
-       checked
-     - runs 30 and 31
+     - 0 markers and matched at both levels; density not checked
+     - sign-off ``drc``, ``lvs``
      - met
    * - levels, top
      - the partition's own run passes on the same GDS
-     - passed (run 33); failed in run 31, judged before the partition's run of the same GDS had ended
-     - run 33
+     - passed
+     - sign-off ``levels``
      - met
    * - antenna, sign-off
      - no miss
      - none at either level
-     - runs 30 and 31
+     - sign-off ``antenna``
      - met
    * - stricter antenna deck
      - no marker
-     - top with the partitions merged: 0 markers; partition alone: 4 gates
-       at 200.0 to 202.8 against 200 on Metal4
-     - ``scripts/check_antenna_strict.sh``
-     - open
+     - 0 markers on the partition alone and on the top with the partitions
+       merged
+     - ``scripts/check_antenna_strict.sh`` (run 35, the same layout)
+     - met
    * - starting utilization of the partition
      - 52%
      - 51.98% (73.4% final)
@@ -158,7 +154,7 @@ whole. Setup is taken at the slow corner, and hold at the corner named.
      - at most 9,394,000 um\ :sup:`2` (top), 1,940,000 um\ :sup:`2`
        (partition)
      - 9,393,163 um\ :sup:`2` and 1,939,461 um\ :sup:`2`
-     - runs 30 and 31
+     - sign-off ``goals``
      - met
    * - coverage, top and partition
      - 90% of lines and branches
@@ -172,24 +168,25 @@ whole. Setup is taken at the slow corner, and hold at the corner named.
      - met
    * - timing models against the layout
      - within 25 ps at every port group
-     - every port within 25 ps, 9 modes and corners
+     - every port group within 25 ps, 9 modes and corners
      - ``make handoff`` (``scripts/check_timing_model.py``)
+     - met
+   * - abstract against the GDS
+     - size, pins, keep-out, obstructions
+     - PASS (279 pins, 664 pin shapes, keep-out free below TopMetal2)
+     - ``make handoff`` (``scripts/check_abstract.py``)
      - met
 
 Open items
 ----------
 
-* Flat timing in shift: ``rw_req_valid`` misses its 0 ns minimum output
-  delay by 0.007 ns at the fast corner over the flat chip; the top's own
-  sign-off run met it with the partitions timed by their views.
-* The rewrite request registers see ``clk_chan`` at 3.736 ns against the
-  3.70 ns planned; their outputs meet the budget by 0.105 ns.
-* The stricter antenna deck reads 4 gates of the partition alone at ratios
-  up to 202.8; in the top's GDS with the partitions merged it reads none,
-  which was not traced.
-* Sign-off's ``lef`` check of the abstract cannot run (std::bad_alloc), so
-  ``scripts/check_abstract.py`` stands in (it passed on these layouts).
-* The release run from a clean clone.
+* The rewrite request registers see ``clk_chan`` at 3.73 to 3.77 ns against
+  the 3.70 ns planned; their outputs meet the budget by 0.036 ns at
+  ``rw_req_valid`` (which carries a hold buffer for the flat chip's shift
+  hold) and by 0.105 ns at the others.
+* Sign-off's ``lef`` check of the abstract cannot finish on this machine
+  (std::bad_alloc while flattening the top's layout, held to 32 and to
+  40 GB), so ``scripts/check_abstract.py`` stands in.
 
 Not checked
 -----------

@@ -216,6 +216,15 @@ Own checks
      - a report with a garbled ratio line (run by hand with ``tclsh``, see
        ``runs/24_eco_stage.rst``)
 
+In the release 1.0 run (commit 6f2bdd4, from a clean clone,
+``runs/26_release_1_0.rst``), ``make measure`` passed every check: flat
+timing met every mode and corner (setup +0.036 ns in ``func_full``, hold
++0.053 ns in function and +0.005 ns in ``scan_shift`` at the fast corner),
+the switch simulation passed at the slow, typical and fast corners (shortest
+phase 4.334, 4.331 and 4.334 ns, longest switch 5.02 ``clk_slow`` cycles),
+every chain shifted (4 chains of 5,611 flops in the partition, 20 chains of
+25,209 flops in the chip), and nothing lay on TopMetal2 or in the keep-out.
+
 On the final layouts of runs 30 and 31 (commit e29afc8), ``make measure``
 passed the switch simulation at the slow, typical and fast corners
 (shortest phase 4.334, 4.331 and 4.334 ns, longest switch 5.02 ``clk_slow``

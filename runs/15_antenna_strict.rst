@@ -263,3 +263,30 @@ without its Ant.h section and a marker moved off any gate each stopped it::
 
 Run on the top's report without the partition's DEF, it stopped with
 ``FAIL: Ant.b_Metal3 in rww_quad: no DEF or GDS cell of that name``.
+
+On the layouts after the ECO stage
+----------------------------------
+
+The partition's GDS alone was last read on the layout of run 25 (40
+markers on 4 gate pins, ratios 200.0 to 202.8 on Metal4), the database
+before the ECO stage, whose antenna sizing (``flow/scripts/eco.tcl``,
+target 0.8 of the rule, on sign-off's extraction) runs from run 26 on. The
+open row had named that reading as run 26's. The top's GDS, which merges
+the partition as the ECO stage left it, read 0 markers in runs 26 and 31.
+On the layouts of commit 6f2bdd4 (run 35), both read again on 2 threads
+each::
+
+    scripts/check_antenna_strict.sh rww_quad/6_final.gds rww_quad OUT rww_quad/6_final.def
+    check_antenna_strict: deck done in 9 min
+    antenna_ratios: 0 markers in .../antenna_strict_quad35/antenna.lyrdb
+    check_antenna_strict: PASS: no antenna marker
+
+    scripts/check_antenna_strict.sh lysithea_rww/6_final.gds lysithea_rww OUT \
+        lysithea_rww/6_final.def rww_quad/6_final.def
+    check_antenna_strict: deck done in 16 min
+    antenna_ratios: 0 markers in .../antenna_strict_top35/antenna.lyrdb
+    check_antenna_strict: PASS: no antenna marker
+
+So the partition alone and the chip read no marker, and the difference
+between the partition's reading and the top's was one of layouts, not of
+the check.

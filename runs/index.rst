@@ -287,6 +287,24 @@ area after placement or routing, without the macros.
      - 0
      - 0 / 0
      -
+   * - :doc:`25_shift_output_hold` (run 35)
+     - ``lysithea_rww``
+     - GDS, sign-off timing only
+     - +0.04
+     - 0.00
+     - +0.05
+     - 0
+     -
+     -
+   * - :doc:`26_release_1_0` (release 1.0, commit 6f2bdd4)
+     - both levels
+     - GDS from a clean clone, sign-off and release runs (PASS at both)
+     - +0.07 / +0.04
+     - 0.00
+     - +0.05 / +0.05
+     - 0
+     - 0 / 0
+     - 816,025 / 356,303
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:
