@@ -185,8 +185,8 @@ Open items
   ``rw_req_valid`` (which carries a hold buffer for the flat chip's shift
   hold) and by 0.105 ns at the others.
 * Sign-off's ``lef`` check of the abstract cannot finish on this machine
-  (std::bad_alloc while flattening the top's layout, held to 32 and to
-  40 GB), so ``scripts/check_abstract.py`` stands in.
+  (std::bad_alloc while flattening the top's layout, held to 32, 40 and
+  44 GB of the machine's 47), so ``scripts/check_abstract.py`` stands in.
 
 Not checked
 -----------

@@ -176,7 +176,12 @@ Open after the release
   outputs meet the budget.
 - Sign-off's ``lef`` check of the abstract (``tool:`` row in
   ``signoff/pending``); ``scripts/check_abstract.py`` stands in and passed
-  here.
+  here. After the release, with the machine otherwise idle, ``signoff run
+  build/handoff_dev/abstract.toml --only lef`` on the release's GDS and
+  abstract, held to 44 GB of memory, stopped again after 555 s::
+
+      ERROR lef          0 of 1 items passed, 555 s
+              error run: signoff itself failed (RuntimeError('std::bad_alloc in Region.__sub__'))
 
 Not run in the release: the stricter antenna deck (run on run 35's layouts,
 the same files, 0 markers at both levels, :doc:`15_antenna_strict`) and CI

@@ -86,7 +86,7 @@ Open:
   path.
 - Sign-off's `lef` check of the hand-off abstract cannot finish on this
   machine (`tool:` row in `signoff/pending`: std::bad_alloc while flattening
-  the top's layout, held to 32 and to 40 GB), so `scripts/check_abstract.py`
+  the top's layout, held to 32, 40 and 44 GB of the machine's 47), so `scripts/check_abstract.py`
   stands in.
 
 ## Using it
