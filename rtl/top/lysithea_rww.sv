@@ -37,7 +37,7 @@ module lysithea_rww (
   output logic [19:0] scan_out
 );
 
-  // Correlator offsets of the partitions, which keep their own default of 32
+  // Correlator offsets, equal to the default that the hardened partitions are built with
   localparam int OFFSETS = 24;
 
   logic clk_chan;

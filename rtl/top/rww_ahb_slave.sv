@@ -150,13 +150,14 @@ module rww_ahb_slave (
   end
 
   // Register the read data
+  // A read in the data phase of a clearing write of BRIDGE returns the cleared error bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hrdata <= '0;
     end else if (fabric_read && is_id) begin
       ahb_hrdata <= ID_VALUE;
     end else if (fabric_read) begin
-      ahb_hrdata <= {30'd0, bridge_error, chan_in_reset};
+      ahb_hrdata <= {30'd0, bridge_error && !bridge_error_clear, chan_in_reset};
     end else if (state == CHANNEL && channel_done && !channel_write) begin
       ahb_hrdata <= channel_read_data;
     end

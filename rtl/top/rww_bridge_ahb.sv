@@ -112,12 +112,11 @@ module rww_bridge_ahb (
   end
 
   // Hold the access stable while the request is high
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bridge_write <= 1'b0;
-      bridge_address <= '0;
-      bridge_write_data <= '0;
-    end else if (raise) begin
+  // These flops have no reset. The channel side may still capture them two clk_chan edges
+  // after hresetn has cleared the request, and a reset clear spread over that edge would
+  // give it an access that was never asked for.
+  always_ff @(posedge clk) begin
+    if (raise) begin
       bridge_write <= channel_write;
       bridge_address <= channel_address;
       bridge_write_data <= ahb_hwdata;
