@@ -200,7 +200,18 @@ Own checks
    * - flat timing of the chip
      - ``make flat-timing``
      - a missing SPEF, a renamed cell, a SPEF with nets cut or renamed
-   * - clock table per mode
+   * - flat timing summary
+     - ``python3 scripts/check_flat_summary.py SUMMARY`` (in ``make flat-timing``)
+     - the committed summaries with a negative setup and hold slack, and
+       with a row not computed, a short row, a missing mode and corner and
+       a row marked met with a violated endpoint
+   * - insertion delay and skew of the flat chip
+     - ``make clock-limits`` (in ``make measure``)
+     - the committed clock tables with one insertion delay and two
+       spreads over their limits, with a short row, a row not computed,
+       missing modes, corners and trees and sinks on neither tree, and an
+       empty table
+   * - clock table per mode, each level alone
      - ``make clock-tables``
      - a missing database
    * - TopMetal2 and keep-out
@@ -234,6 +245,32 @@ Own checks
      - ``make power-table``
      - the partition's VCD given for the chip's (every pin unannotated),
        sessions that did not finish
+
+Flat timing fails when a mode and corner has a negative worst slack or a
+violated endpoint (setup at the slow corner, hold at both), and when a row
+of its summary is missing or cannot be read. The judgement is
+``scripts/check_flat_summary.py``, which you can also run on any
+``build/flat_timing/summary.txt``.
+
+The same sessions write ``build/flat_timing/clocks.txt``, with one row for
+each clock and tree in each mode and corner: the clock pins of registers and
+SRAMs, their earliest, latest and mean arrival from the clock's port, and
+the spread. A sink's tree is found by tracing the clock network forward from
+the output of its test mux (``u_chan_test_mux`` or ``u_hclk_test_mux``).
+In ``scan_shift``, where both trees carry ``scan_clk``, each tree therefore
+has its own row, and a row under the tree ``both`` gives the two together.
+``make clock-limits`` holds the latest arrival of every row to the
+specification's insertion delay limit and the spread of each tree's rows to
+that tree's skew limit (:doc:`specification`, Clock tree and Skew budget).
+The row over both trees is printed for information. The check prints each
+row with its margins, and it fails on a row that cannot be read, a mode,
+corner or tree without a row, sinks that neither test mux reaches, and an
+empty or missing table. The tables of ``make clock-tables`` are printed for
+each level alone and are not held to the limits, because the top's table
+counts the partition pins and the rate mux's synchronizer as sinks.
+
+The tree tracing was tried on a small netlist with two test muxes, a
+partition instance and a clock gate, and has not yet run on a routed layout.
 
 In run 36 (the layouts of release 1.0 with the filler of commit 69b5826,
 ``runs/27_fill_and_handoff.rst``), flat timing with the filler met every
@@ -269,6 +306,18 @@ hold nothing on TopMetal2 and nothing in the keep-out. Flat timing met setup in
 every mode and missed hold on one AHB-Lite path of the top; its figures are in
 ``runs/11_top_first_signoff.rst``. The clock table script was not shown to
 fail on a bad input.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` runs the model tests, the unit tests and the own
+simulations, then the summary and clock-limit checks on the committed
+inputs in ``tests/cases/flat_timing``. Each good input must pass, and each
+bad one must exit with status 1 and print the lines that name its misses,
+so that a crash does not count as a caught miss. Next come ``signoff run
+--only lock,design,bench,coverage,mutants`` on both levels, both levels
+through global placement with the flow and floorplan checks, the IR feed
+points, and early sign-off on both levels.
 
 Mutants
 -------

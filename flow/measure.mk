@@ -85,11 +85,17 @@ ifeq ($(IDEAL_CLOCKS),1)
 FLAT_OPTIONS += --ideal-clocks
 endif
 
-.PHONY: flat-timing scan-sim switch-sim-netlist
+.PHONY: flat-timing clock-limits scan-sim switch-sim-netlist
 
 # Time the top with its four partitions flat, in every mode and corner
+# The script fails on a negative slack in any mode and corner.
 flat-timing: $(filter $(FILL_SPEF_DIR)/%,$(FILL_SPEFS))
 	bash $(PROJECT_DIR)/scripts/flat_timing.sh $(FLAT_OPTIONS)
+
+# Hold the flat chip's clock table to the insertion delay and skew limits
+measure: clock-limits
+clock-limits: flat-timing
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_clock_limits.py $(BUILD_DIR)/flat_timing/clocks.txt
 
 # Flush every chain of the partition alone, then of the whole chip
 scan-sim:

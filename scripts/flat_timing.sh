@@ -59,6 +59,7 @@ for corner in "${corners[@]}"; do
   fi
 done
 command -v sta >/dev/null || missing+=("the sta command")
+command -v python3 >/dev/null || missing+=("the python3 command")
 if [ ${#missing[@]} -gt 0 ]; then
   for item in "${missing[@]}"; do
     echo "flat_timing: FAIL: missing $item"
@@ -66,7 +67,7 @@ if [ ${#missing[@]} -gt 0 ]; then
   exit 1
 fi
 mkdir -p "$out"
-rm -rf "$out/spef" "$out/summary.txt" "$out/inputs.txt"
+rm -rf "$out/spef" "$out/summary.txt" "$out/clocks.txt" "$out/inputs.txt"
 for mode in "${modes[@]}"; do
   rm -rf "${out:?}/$mode"
 done
@@ -174,7 +175,7 @@ cat "$summary"
 # Collect the clock arrivals at every register of the chip
 clocks="$out/clocks.txt"
 {
-  printf "%-10s %-4s %-9s %7s %8s %8s %8s %8s\n" mode corner clock pins min_ns max_ns mean_ns spread_ns
+  printf "%-10s %-4s %-9s %-8s %7s %8s %8s %8s %8s\n" mode corner clock tree pins min_ns max_ns mean_ns spread_ns
   for mode in "${modes[@]}"; do
     for corner in "${corners[@]}"; do
       if [ -s "$out/$mode/$corner/clocks.txt" ]; then
@@ -187,11 +188,13 @@ clocks="$out/clocks.txt"
 } > "$clocks"
 cat "$clocks"
 if grep -q 'NOT COMPUTED' "$summary" "$clocks"; then
-  echo "flat_timing: FAIL: rows not computed in ${summary#$root/}"
+  echo "flat_timing: FAIL: rows not computed in ${summary#$root/} or ${clocks#$root/}"
   exit 1
 fi
-if grep -q ' MISS ' "$summary"; then
-  echo "flat_timing: timing missed in some rows (paths in ${out#$root/}/MODE/CORNER)"
-else
-  echo "flat_timing: every row met"
+
+# Fail on a negative slack or a row that cannot be read
+if ! python3 "$root/scripts/check_flat_summary.py" "$summary"; then
+  echo "flat_timing: FAIL: timing missed or not read (paths in ${out#$root/}/MODE/CORNER)"
+  exit 1
 fi
+echo "flat_timing: every row met"

@@ -181,34 +181,101 @@ foreach {side check} $sides {
     sta::redirect_file_end
 }
 
-# Measure each clock's arrival at every register of the chip
+# Collect the leaf pins that a clock tree reaches from its root
+proc tree_pins {root} {
+    set reached [dict create]
+    set front [list $root]
+    while {[llength $front]} {
+        set next {}
+        foreach driver $front {
+            set net [get_nets -quiet -of_objects $driver]
+            if {$net in {"" NULL}} {
+                continue
+            }
+            set pins [$net connected_pin_iterator]
+            while {[$pins has_next]} {
+                set pin [$pins next]
+                if {![$pin is_leaf] || ![$pin is_load]} {
+                    continue
+                }
+                set name [get_full_name $pin]
+                if {[dict exists $reached $name]} {
+                    continue
+                }
+                dict set reached $name 1
+                foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction==output"] {
+                    if {[sta::is_clock $output]} {
+                        lappend next $output
+                    }
+                }
+            }
+            $pins finish
+        }
+        set front $next
+    }
+    return $reached
+}
+
+# Find the sinks of each tree from its test mux output
+# In shift both trees carry scan_clk, so a sink's tree is told by its root
+# and not by its clock.
+set trees [dict create]
+foreach {tree root} {clk_chan u_chan_test_mux/u_mux/u_cell/X hclk u_hclk_test_mux/u_mux/u_cell/X} {
+    set root_pin [get_pins -quiet $root]
+    if {$root_pin eq ""} {
+        fail "no pin $root at the root of the $tree tree"
+    }
+    dict set trees $tree [tree_pins $root_pin]
+    puts "flat_timing: $mode_corner $tree tree reaches [dict size [dict get $trees $tree]] pins from $root"
+}
+
+# Format one row from the arrivals of a group of sinks
+proc clock_row {clock tree arrivals} {
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [format "%-10s %-4s %-9s %-8s %7d %8.3f %8.3f %8.3f %8.3f" $::mode $::corner $clock $tree \
+        [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+}
+
+# Measure each clock's arrival at every register of the chip, by tree
 # The rate mux's own flops are left out: they run on the source clocks, and
 # its status synchronizer (u_active_sync, two flops) on the mux's output
 # ahead of the test mux and the chip's tree, by design. So are clock pins
-# that a tie holds.
+# that a tie holds. A sink that neither tree reaches goes under the tree
+# "none". A clock on more than one tree also gets a row over all its sinks,
+# under "both".
 set clock_rows {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set low 1e9
-    set high -1e9
-    set sum 0.0
-    set count 0
+    set groups [dict create]
+    set every {}
     foreach pin [get_pins -quiet -of_objects [all_registers -clock $name -edge_triggered] -filter "is_clock==1"] {
-        if {[string match u_rate_mux/* [get_full_name $pin]]} {
+        set pin_name [get_full_name $pin]
+        if {[string match u_rate_mux/* $pin_name]} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || [string match -nocase *inf* $arrival]} {
             continue
         }
-        set low [expr {min($low, $arrival)}]
-        set high [expr {max($high, $arrival)}]
-        set sum [expr {$sum + $arrival}]
-        incr count
+        set tree none
+        foreach candidate {clk_chan hclk} {
+            if {[dict exists [dict get $trees $candidate] $pin_name]} {
+                set tree $candidate
+                break
+            }
+        }
+        dict lappend groups $tree $arrival
+        lappend every $arrival
     }
-    if {$count} {
-        lappend clock_rows [format "%-10s %-4s %-9s %7d %8.3f %8.3f %8.3f %8.3f" $mode $corner $name $count \
-            $low $high [expr {$sum / $count}] [expr {$high - $low}]]
+    foreach tree {clk_chan hclk none} {
+        if {[dict exists $groups $tree]} {
+            lappend clock_rows [clock_row $name $tree [dict get $groups $tree]]
+        }
+    }
+    if {[dict size $groups] > 1} {
+        lappend clock_rows [clock_row $name both $every]
     }
 }
 if {![llength $clock_rows]} {
@@ -219,10 +286,11 @@ puts $handle [join $clock_rows "\n"]
 close $handle
 
 # Write the summary row
+# A slack that rounds to -0.000 still counts as a miss, by its violated endpoints.
 set result met
 foreach check {setup hold} {
-    set worst [lindex [dict get $figures $check] 0]
-    if {$worst ne "-" && $worst < 0} {
+    lassign [dict get $figures $check] worst total violations
+    if {$worst ne "-" && ($worst < 0 || $violations > 0)} {
         set result MISS
     }
 }
