@@ -155,8 +155,9 @@ Formatter and detector
 
 Both streams carry one bit per track in every cycle and cannot be stalled. The
 rules that the formatter must keep (set length, tag reuse, wrap gap, register
-writes between wraps) are given in :doc:`specification`. A request is taken at
-an edge where ``rw_req_valid`` and ``rw_req_ready`` are both high. The tag and
+writes only while ``STATUS.wrap_busy`` is low) are given in
+:doc:`specification`. A request is taken at an edge where ``rw_req_valid`` and
+``rw_req_ready`` are both high. The tag and
 mask then change to the next request, or ``rw_req_valid`` falls, at that same
 edge. ``rw_req_ready`` may change in any cycle, and the output stage uses it
 without a register, so every request is counted exactly once whatever its
@@ -173,8 +174,17 @@ has no effect. The slave takes transfers whose address phase is at the third
 rising ``hclk`` edge after ``hresetn`` rises or later. Earlier address phases
 are ignored with an OKAY response, a read returning zero. Registers of the
 AHB domain answer with no wait state. Registers of the channel domain are
-reached through a four-phase request and acknowledge bridge and answer with
-wait states, typically 6 to 12 ``hclk`` cycles.
+reached through a four-phase request and acknowledge bridge. The request rises
+one ``hclk`` cycle after the address phase, the channel side acknowledges it 4
+to 5 ``clk_chan`` cycles later (two synchronizer stages and three register
+stages), and the last wait state comes 2 to 3 ``hclk`` cycles after that (two
+synchronizer stages and the response state). An access on an idle bridge
+therefore takes 7 to 8 wait states at full rate and 9 to 10 at slow rate. A
+request also waits until the acknowledge of the channel-register access
+before it has fallen, so an access that closely follows another takes more.
+Over all accesses the range is 7 to 11 wait states at full rate and 9 to 14
+at slow rate, the most with the address phase in the data phase of the
+access before.
 
 Register map
 ------------
@@ -271,10 +281,13 @@ Register map
 
 Unused bits read as zero and ignore writes. The clamp of ``DELAY`` applies
 to the written field [13:0] (a write of 0x4000 gives 408), and its bounds
-follow ``OFFSETS`` as given in :doc:`specification`. ``BRIDGE.chan_in_reset``
-clears once the channel domain has left reset and its side of the bridge has
-seen the request low. A sticky bit (``STATUS.overflow``, ``BRIDGE.error``)
-stays set when its event falls in the cycle of the write that clears it.
+follow ``OFFSETS`` as given in :doc:`specification`. After ``chan_rst_n``
+rises, ``BRIDGE.chan_in_reset`` reads 0, and channel-register accesses are
+served, for an address phase at the fourth ``hclk`` edge after the seventh
+``clk_chan`` edge, or later. A sticky bit (``STATUS.overflow``,
+``BRIDGE.error``) stays set when its event falls in the cycle of the write
+that clears it. A read of ``BRIDGE`` in the data phase of a write of
+``BRIDGE`` returns the register with that write applied.
 
 Where requests meet
 -------------------
@@ -301,31 +314,42 @@ Where requests meet
      - The queue holds 256 requests behind the output register, so 257 can be
        outstanding. A further request is dropped, ``STATUS.overflow`` is set and
        ``OVERFLOW_COUNT`` counts it. Requests already queued are kept in order.
+       A take (``rw_req_valid`` and ``rw_req_ready`` high) frees its place only
+       from the next cycle, so a request that meets a full queue in the cycle
+       of a take is dropped too.
    * - ``rw_req_ready`` low while a request is presented
      - The request is held unchanged until an edge with ``rw_req_ready`` high.
    * - AHB access to a channel register while the channel domain is in reset
-     - Two-cycle error response, ``BRIDGE.error`` set, no register changes. An
-       access that is waiting for its acknowledge when the channel reset
-       arrives ends with an error too. An access whose acknowledge was raised
-       before the reset completes with OKAY, a read with the data read before
-       the reset, and a write done this way is then cleared by the reset.
+     - Two-cycle error response, ``BRIDGE.error`` set, no register changes,
+       except in the drain after ``hresetn`` (below). An access that is
+       waiting for its acknowledge when the channel reset arrives ends with an
+       error too. An access whose acknowledge was raised before the reset
+       completes with OKAY, a read with the data read before the reset, and a
+       write done this way is then cleared by the reset. While that
+       acknowledge is crossing into ``hclk``, either of these two outcomes can
+       occur, each as described.
    * - AHB access in the first 32 ``hclk`` cycles after ``hresetn``
-     - AHB-domain registers answer at once. A channel-register access waits
-       until the drain time has passed, then proceeds.
+     - AHB-domain registers answer at once. A channel-register access whose
+       address phase lies in the drain gets wait states and raises no bridge
+       request until the drain has passed. A channel-register access that
+       waits out the drain is carried out after it if
+       ``BRIDGE.chan_in_reset`` is then 0, even if a channel reset came and
+       went meanwhile, and otherwise ends with an error.
    * - Rate switch requested during traffic
      - The mux completes the switch within 8 ``clk_slow`` cycles with no short
        phase. ``clk_chan`` has no edge for part of that time, so positions are
-       lost on both streams. A switch is therefore allowed only between wraps,
-       and a wrap that is running at the switch may lose lock on every track.
+       lost on both streams. A switch is therefore allowed only while
+       ``STATUS.wrap_busy`` is low, and a wrap that is running at the switch
+       may lose lock on every track.
    * - A register write while a bridge transfer is open
      - Cannot happen from the bus. The AHB-Lite slave holds
        ``ahb_hreadyout`` low until the open transfer ends, so the next
        transfer waits.
    * - A counter event in the cycle of a write that clears the counter
      - The clear wins and the event of that cycle is not counted.
-   * - A write to ``DELAY`` or a threshold during a wrap
-     - Not allowed. The new value takes effect at once and the affected track
-       may lose lock.
-   * - A write of ``CTRL.track_enable`` during a wrap
+   * - A write to ``DELAY`` or a threshold while ``STATUS.wrap_busy`` is high
+     - Not allowed. A threshold takes effect at once, and a track may then
+       lose lock. The tracks take ``DELAY`` only at the start of a wrap.
+   * - A write of ``CTRL.track_enable`` while ``STATUS.wrap_busy`` is high
      - Not allowed. The mapper may then wait for reports of a track that is
        enabled late, or complete a set early.

@@ -48,10 +48,13 @@ rules, which the block relies on and does not check:
   used again until the set that used them before has been completed by the
   mapper (a rewrite of that set is therefore always allowed).
 * A new wrap starts only after ``STATUS.wrap_busy`` has fallen, that is after
-  every track has reported the last set of the previous wrap. In cycles this
-  is at least the largest programmed delay plus 64 cycles after ``fmt_valid``
-  fell. A real wrap turnaround is many orders of magnitude longer.
-* ``DELAY``, the thresholds and ``CTRL`` are written only between wraps.
+  every track has reported the last set of the previous wrap. It falls 8
+  cycles after the cycle in which the verify bit of the wrap's last position
+  is at the ``det_`` port of the track that gets it last. That bit is taken to
+  arrive at the true delay on a locked track and at *D* - *m* on a track that
+  is not locked. A real wrap turnaround is many orders of magnitude longer.
+* ``DELAY``, the thresholds and ``CTRL`` are written only while
+  ``STATUS.wrap_busy`` is low.
 
 Each track of each codeword set holds one codeword, so a set gives one report
 per track. A track reports its sets in the order in which they were written,
@@ -164,35 +167,42 @@ of *S*\ :sub:`L-1`, *S*\ :sub:`L` and *S*\ :sub:`L+1`.
 #. Unlocked, active and *S*\ :sub:`B` >= ``LOCK_TH``: the track locks at
    *L* = *B*.
 
-The default ``LOCK_TH`` is 52. An offset that holds no alignment scores 52 or
-more over 64 random bits with a probability of 2.3e-7, against 3.9e-5 for a
-threshold of 48, at which the reference model locked by chance about once in
-3,900 positions.
+   The default ``LOCK_TH`` is 52. An offset that holds no alignment scores 52
+   or more over 64 random bits with a probability of 2.3e-7, against 3.9e-5
+   for a threshold of 48, at which the reference model locked by chance about
+   once in 3,900 positions.
+
 #. Locked and *U* - *S*\ :sub:`A` > ``LOSS_TH`` (too many disagreements in the
    window at the locked alignment and both neighbours): lock is lost.
 #. Locked, *B* is not *L* or a neighbour of *L*, *S*\ :sub:`B` >= ``LOCK_TH``
    and *S*\ :sub:`B` >= *S*\ :sub:`A` + ``FOLLOW_TH``: lock is lost, and the
    track locks again by rule 1 once the settling positions have passed.
 #. Locked and *S*\ :sub:`N` >= *S*\ :sub:`L` + ``FOLLOW_TH``: the track
-   follows to that neighbour (*L*\ +1 if both qualify with equal scores).
+   follows to that neighbour (*L*\ +1 if both qualify with equal scores). A
+   neighbour outside the window never qualifies.
 #. Locked, *L* differs from *H*, and no move was made in the last 64
-   positions (a move at position *n* allows the next one at *n*\ +64): the
+   positions (a move at position *n* allows the next one at *n*\ +64, and the
+   first move of a wrap is not held): the
    window moves by one toward *L* (a move of +1 when *L* > *H*), and *L*
    changes by one the other way, so the locked alignment stays where it is.
    A move that would take the effective delay *D* - *m* outside the window
    bounds is not made.
 
-Rule 2 looks at the neighbours too, so that a drift step, during which the
-locked offset loses agreement while its neighbour gains it, is followed by rule
-4 and never loses lock. At a window bound the window stops moving. The track
-still follows within the window, and loses lock by rule 2 once its alignment
-has left the window, so a drift past the bound is counted as one loss.
+Rule 2 looks at the neighbours too, so a drift step, during which the locked
+offset loses agreement while its neighbour gains it, is normally followed by
+rule 4. It loses lock by rule 3 where, during the step, another offset
+outscores both the locked one and that neighbour, which data that repeats
+itself within the offsets can cause, or chance. At a window bound the window
+stops moving. The track still follows within the window, and loses lock by rule
+2 once its alignment has left the window, so a drift past the bound is counted
+as one loss.
 
 A track that loses lock gives a one-cycle ``lock_lost`` pulse, which is
 counted. The net move count *m* is kept when lock is lost and cleared at the
 start of a wrap. A window of unusable positions (a PHY gap or a flagged
-dropout) lowers *U* and *S*\ :sub:`L` together, so it never loses lock by rule
-2.
+dropout) lowers *U* and *S*\ :sub:`L` together, so it never loses lock by
+rule 2. After its last report a track's lock state does not change, and it
+gives no ``lock_lost`` pulse, until the next wrap starts, which clears it.
 
 Delay bounds
 ~~~~~~~~~~~~
@@ -288,11 +298,15 @@ Each codeword is accumulated as follows.
 * A usable bit while locked is compared with the written bits at *x* - 1, *x*
   and *x* + 1, giving errors *e*\ :sub:`-1`, *e*\ :sub:`0` and *e*\ :sub:`+1`.
   A position at or past the end of the wrap is not defined in the buffer and
-  never counts as an error.
+  never counts as an error. The position before the wrap is compared, at
+  *x* - 1, only when a track locks at *L* = 0 in its first active position,
+  which only ``LOCK_TH`` = 0 allows. It is compared with a stale buffer bit,
+  so the error count of that set can be one higher. The set is the first of
+  the wrap and is reported dropout, so that count reaches no counter.
 
 Three error counts *E*\ :sub:`-1`, *E*\ :sub:`0` and *E*\ :sub:`+1` follow the
-three alignments. Each may continue from its neighbour's count at a step cost
-*C* = 4:
+three alignments. For every compared bit, each may continue from its
+neighbour's count at a step cost *C* = 4:
 
 * *E*\ :sub:`-1` := min(*E*\ :sub:`-1`, *E*\ :sub:`0` + *C*) + *e*\ :sub:`-1`
 * *E*\ :sub:`0` := min(*E*\ :sub:`0`, *E*\ :sub:`-1` + *C*, *E*\ :sub:`+1` + *C*) + *e*\ :sub:`0`
@@ -643,17 +657,20 @@ data. The AHB slave takes an address phase at the third ``hclk`` edge after
 A reset of the AHB domain alone leaves the channel running with its last
 configuration. The AHB side then waits 32 ``hclk`` cycles, counted from the
 release of its reset synchronizer, before it raises its first bridge request, so that an acknowledge of a request cut short by the
-reset has drained. A channel-register access in that time gets wait states. A
-channel-register write that was open when ``hresetn`` was asserted may or may
-not have been done.
+reset has drained. A channel-register access in that time waits it out, with
+the outcome given in :doc:`interface`. A channel-register write that
+``hresetn`` cuts is done whole or not at all, because the AHB side's copy of
+the access for the channel side has no reset.
 
 A reset of the channel domain alone makes every AHB access to a channel
 register end with an error response, and never hangs the bus. The AHB side
 holds a flag that ``chan_rst_n`` sets asynchronously, so a pulse between two
 ``hclk`` edges is seen too. While the flag is set, an open bridge transfer is
-abandoned with an error response and a new one is answered with an error at
-once. The flag clears once the channel domain has left reset and the bridge
-request is low. Each side of the bridge leaves reset in its waiting state: the
+abandoned with an error response, and a new one is answered with an error at
+once, or at the end of the drain if it comes in the drain. The flag clears
+once the channel side has left reset and seen the bridge request low, at the
+time given for ``BRIDGE.chan_in_reset`` in :doc:`interface`. Each side of the
+bridge leaves reset in its waiting state: the
 AHB side raises a request only after it sees the acknowledge low, and the
 channel side answers only after it sees the request low.
 
