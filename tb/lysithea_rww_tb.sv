@@ -204,6 +204,14 @@ module lysithea_rww_tb;
   logic [83:0] replay_stimulus[0:REPLAY_LIMIT-1];
 
   // bus master state
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    int result;
+    int waits;
+  } bus_transfer_t;
+
   bit ahb_abort;
   bit ahb_busy;
   event ahb_address_taken;
@@ -486,14 +494,7 @@ module lysithea_rww_tb;
     ahb_busy = 1;
 
     // address phase, held until the slave is ready
-    ahb_hsel = 1;
-    ahb_haddr = address;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    ahb_hsize = size;
-    ahb_hburst = 3'b000;
-    ahb_hprot = 4'b0011;
-    ahb_hmastlock = 0;
+    ahb_address_phase(write, address, size);
     while (!ahb_hreadyout) begin
       @(negedge hclk);
       waits++;
@@ -544,6 +545,92 @@ module lysithea_rww_tb;
     ahb_htrans = 2'b00;
     ahb_busy = 0;
   endfunction
+
+  function automatic void ahb_address_phase(input bit write, input logic [31:0] address, input logic [2:0] size);
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_hmastlock = 0;
+  endfunction
+
+  function automatic bus_transfer_t bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] data);
+    bus_transfer_t item;
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    item.result = AHB_OKAY;
+    item.waits = 0;
+    return item;
+  endfunction
+
+  // AHB-Lite word transfers back to back, each address phase in the data phase of the one before.
+  // A read returns its data in the data field.
+  task automatic ahb_pipeline(input bus_transfer_t transfers[$], output bus_transfer_t done[$]);
+    int waits;
+    bit error_seen;
+    done = {};
+    if (!hresetn || transfers.size() == 0) begin
+      fail("pipelined transfers started in the AHB reset or with none to do");
+      return;
+    end
+    ahb_abort = 0;
+    ahb_busy = 1;
+
+    // first address phase
+    ahb_address_phase(transfers[0].write, {20'h0, transfers[0].address}, 3'd2);
+    waits = 0;
+    while (!ahb_hreadyout) begin
+      @(negedge hclk);
+      waits++;
+      if (ahb_abort || waits > AHB_WAIT_LIMIT) begin
+        fail("pipelined transfers: bus never ready for the first address phase");
+        ahb_idle();
+        return;
+      end
+    end
+    @(posedge hclk);
+    @(negedge hclk);
+
+    // data phase of each transfer, with the next address phase beside it
+    foreach (transfers[i]) begin
+      bus_transfer_t item;
+      item = transfers[i];
+      if (i + 1 < transfers.size()) begin
+        ahb_address_phase(transfers[i + 1].write, {20'h0, transfers[i + 1].address}, 3'd2);
+      end else begin
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+      end
+      ahb_hwdata = item.write ? item.data : 32'h0;
+      waits = 0;
+      error_seen = 0;
+      while (!ahb_hreadyout) begin
+        if (ahb_hresp) error_seen = 1;
+        @(negedge hclk);
+        waits++;
+        if (ahb_abort || waits > AHB_WAIT_LIMIT) begin
+          item.result = ahb_abort ? AHB_ABORTED : AHB_HUNG;
+          item.waits = waits;
+          done.push_back(item);
+          ahb_idle();
+          return;
+        end
+      end
+      item.waits = waits;
+      item.result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+      if (!item.write) item.data = ahb_hrdata;
+      if (ahb_hresp && !error_seen) fail($sformatf("error response to %03h without its first cycle", item.address));
+      if (!ahb_hresp && error_seen) fail($sformatf("error response to %03h not completed", item.address));
+      done.push_back(item);
+      @(posedge hclk);
+      @(negedge hclk);
+    end
+    ahb_busy = 0;
+  endtask
 
   // Write a register and expect OKAY
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -1473,6 +1560,99 @@ module lysithea_rww_tb;
     reg_expect(ADDR_BRIDGE, 32'h0, what);
   endtask
 
+  // Run transfers back to back and judge them in bus order. While the channel domain is held in
+  // reset, a channel register answers with an error and sets BRIDGE.error.
+  task automatic pipeline_expect(input bus_transfer_t transfers[$], input bit channel_held, input string what);
+    bus_transfer_t done[$];
+    string listing;
+    listing = "";
+    foreach (transfers[i]) begin
+      if (i > 0) listing = {listing, ", "};
+      if (transfers[i].write) listing = {listing, $sformatf("write %03h = %08h", transfers[i].address, transfers[i].data)};
+      else listing = {listing, $sformatf("read %03h", transfers[i].address)};
+    end
+    ahb_pipeline(transfers, done);
+    if (done.size() != transfers.size()) begin
+      fail($sformatf("%s: pipelined %s stopped after %0d transfers", what, listing, done.size()));
+      return;
+    end
+    foreach (done[i]) begin
+      logic [31:0] expected;
+      bit channel;
+      channel = done[i].address >= ADDR_CTRL;
+      if (channel && channel_held) begin
+        if (done[i].result != AHB_ERROR) fail($sformatf("%s: %03h answered during a channel reset in pipelined %s", what, done[i].address, listing));
+        mirror_bridge_error = 1;
+        continue;
+      end
+      if (done[i].result != AHB_OKAY) begin
+        fail($sformatf("%s: %03h ended with result %0d in pipelined %s", what, done[i].address, done[i].result, listing));
+        continue;
+      end
+      if (!channel && done[i].waits != 0)
+        fail($sformatf("%s: %03h took %0d wait states in pipelined %s", what, done[i].address, done[i].waits, listing));
+      if (done[i].write) begin
+        mirror_write(done[i].address, done[i].data);
+      end else begin
+        expected = expected_value(done[i].address);
+        if (done[i].address == ADDR_BRIDGE) expected[0] = channel_held;
+        if (done[i].data !== expected)
+          fail($sformatf("%s: %03h reads %08h, %08h expected, in pipelined %s", what, done[i].address, done[i].data, expected, listing));
+      end
+    end
+  endtask
+
+  // Hold the channel domain in reset, or release it and wait until a channel register answers
+  task automatic hold_channel_reset(input bit hold, input string what);
+    if (hold) begin
+      after_hclk_edge(2.0);
+      chan_rst_n = 0;
+      wait_hclk(rng.range(4, 12));
+    end else begin
+      chan_rst_n = 1;
+      access_after_chan_reset(ADDR_LOCK, what);
+    end
+  endtask
+
+  // Reads pipelined behind writes of ID and BRIDGE, in a channel reset and after it
+  task automatic pipelined_bus_registers(input int tries);
+    $display("pipelined transfers on ID and BRIDGE, %0d tries", tries);
+    for (int i = 0; i < tries; i++) begin
+      string what;
+      what = $sformatf("pipelined try %0d", i);
+
+      // clear and set BRIDGE.error in bus order while the channel domain is in reset
+      hold_channel_reset(1, what);
+      pipeline_expect({bus_transfer(1, ADDR_BRIDGE, 32'h2), bus_transfer(0, ADDR_LOCK, 0), bus_transfer(0, ADDR_BRIDGE, 0)}, 1, what);
+      pipeline_expect({bus_transfer(0, ADDR_CTRL, 0), bus_transfer(1, ADDR_BRIDGE, rng.next32() | 32'h2), bus_transfer(0, ADDR_BRIDGE, 0)}, 1, what);
+      pipeline_expect({bus_transfer(0, ADDR_LOCK, 0), bus_transfer(0, ADDR_BRIDGE, 0)}, 1, what);
+      hold_channel_reset(0, what);
+      reg_expect(ADDR_BRIDGE, 32'h2, {what, ": BRIDGE after the channel reset"});
+
+      // writes that leave every bus register as it is
+      wait_hclk(rng.range(0, 6));
+      pipeline_expect({bus_transfer(1, ADDR_BRIDGE, 32'h0), bus_transfer(0, ADDR_BRIDGE, 0)}, 0, what);
+      pipeline_expect({bus_transfer(1, ADDR_BRIDGE, rng.next32() & ~32'h2), bus_transfer(0, ADDR_BRIDGE, 0)}, 0, what);
+      pipeline_expect({bus_transfer(1, ADDR_ID, rng.next32()), bus_transfer(0, ADDR_ID, 0)}, 0, what);
+      pipeline_expect({bus_transfer(1, ADDR_ID, rng.next32()), bus_transfer(0, ADDR_BRIDGE, 0)}, 0, what);
+      pipeline_expect({bus_transfer(0, ADDR_BRIDGE, 0), bus_transfer(0, ADDR_ID, 0), bus_transfer(0, ADDR_BRIDGE, 0)}, 0, what);
+
+      // clearing write with the read of BRIDGE in its data phase
+      wait_hclk(rng.range(0, 9));
+      pipeline_expect({bus_transfer(1, ADDR_BRIDGE, 32'h2), bus_transfer(0, ADDR_BRIDGE, 0)}, 0, what);
+      reg_expect(ADDR_BRIDGE, 32'h0, {what, ": BRIDGE after the clear"});
+
+      // clearing write with the read of BRIDGE one transfer later
+      hold_channel_reset(1, what);
+      pipeline_expect({bus_transfer(0, ADDR_LOCK, 0), bus_transfer(0, ADDR_BRIDGE, 0)}, 1, what);
+      hold_channel_reset(0, what);
+      wait_hclk(rng.range(0, 9));
+      pipeline_expect({bus_transfer(1, ADDR_BRIDGE, rng.next32() | 32'h2), bus_transfer(0, ADDR_ID, 0), bus_transfer(0, ADDR_BRIDGE, 0)}, 0, what);
+      pipeline_expect({bus_transfer(1, ADDR_BRIDGE, 32'h2), bus_transfer(0, ADDR_BRIDGE, 0), bus_transfer(1, ADDR_ID, 0), bus_transfer(0, ADDR_ID, 0)}, 0, what);
+    end
+    $display("pipelined transfers: %0d tries done", tries);
+  endtask
+
   // Keep the formatter writing one long set through resets, with the reference set aside
   task automatic traffic_through_resets(input bit on);
     if (on) begin
@@ -1588,6 +1768,7 @@ module lysithea_rww_tb;
     chan_rst_n = 1;
     access_after_chan_reset(ADDR_CTRL, "after a long channel reset");
     clear_bridge_error("after a long channel reset");
+    pipelined_bus_registers(20);
 
     // a pulse in each cycle of a bridge transfer, under traffic
     traffic_through_resets(1);
