@@ -91,7 +91,10 @@ clamp bounds at start, because a bench may not read the design's parameters.
    * - ``+test=chan_reset``
      - an 8.68 ns ``chan_rst_n`` pulse mid-traffic and in each cycle of a read
        or write, an access in the first cycle after, a long reset seen in
-       ``BRIDGE``, a wrap starting at the fifth edge after release
+       ``BRIDGE``, a wrap starting at the fifth edge after release, and
+       pipelined transfers (each address phase in the data phase of the one
+       before) that read ``BRIDGE`` and ``ID`` right behind writes of them,
+       during a held channel reset and after it
    * - ``+test=ahb_reset``
      - the register map, a 10 ns ``hresetn`` pulse in each cycle under a
        checked wrap, the stale-acknowledge sweep at ``clk_slow``, cut writes
@@ -189,6 +192,10 @@ Own checks
    * - four-state reset check
      - ``python3 tests/xcheck/run_xcheck.py``
      - a top whose ``ahb_hresp`` is driven X
+   * - registers that another clock domain captures
+     - ``python3 scripts/check_crossing_sources.py``
+     - the patch ``tests/faults/bridge_held_reset.patch``, which gives the
+       AHB side's held access registers the AHB reset again (CI runs both)
    * - rate-switch simulation on the final netlist
      - ``make switch-sim-netlist``
      - a missing SPEF, a renamed rate-mux cell, an SDF from another netlist,
@@ -245,6 +252,20 @@ Own checks
      - ``make power-table``
      - the partition's VCD given for the chip's (every pin unannotated),
        sessions that did not finish
+
+The crossing-source check reads the RTL with Yosys and finds each register's
+clock domain from the clock ports behind its clock pin (``scan_clk`` counts
+only where no other clock reaches it). It follows every register's output
+through logic to the registers and SRAMs of other domains. A capture that is
+not the first stage of a synchronizer must take only sources that have no
+asynchronous reset, because its qualifier, the synchronized request or
+acknowledge, lags the source domain's reset by two edges, and a clear spread
+over the capture edge would give it a mix of held and cleared bits. The clock
+switch's two select samplers are allowed, with their reason in the script.
+On the current RTL it finds four held captures (the channel side's
+``access_write``, ``access_address`` and ``access_write_data``, and
+``ahb_hrdata`` from the channel registers' read data), six synchronizers and
+the two allowed samplers.
 
 Flat timing fails when a mode and corner has a negative worst slack or a
 violated endpoint (setup at the slow corner, hold at both), and when a row
