@@ -219,7 +219,7 @@ module lysithea_rww_tb;
   // Report a failed check
   function automatic void fail(string message);
     failures++;
-    if (failures <= 40) $display("BENCH FAIL %0t ns cycle %0d: %s", $time, cycle, message);
+    if (failures <= 40) $display("BENCH FAIL %0.3f ns cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
   function automatic void note(string message);
