@@ -456,6 +456,16 @@ proc output_clock_stage {} {
     return $removed
 }
 
+# Close the undo journal of a repair that stopped on an error
+# repair_timing keeps a journal of its moves and leaves it open when it stops
+# on an error (RSZ-0074, a global route it cannot read). With the journal
+# open, taking a net's non-default rule off for the router crashes OpenROAD
+# (signal 11 in dbNet::setNonDefaultRule; run 37's top, and a probe on its
+# database). Closing a journal that is not open does nothing.
+proc close_journal {} {
+    odb::dbDatabase_endEco $::block
+}
+
 # One round: edits, legalisation, incremental routing, and the flow's own
 # diode repair of what the new routes break
 proc eco_round {tag gates setup hold opens} {
@@ -466,6 +476,7 @@ proc eco_round {tag gates setup hold opens} {
         if {[catch {repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal -skip_gate_cloning \
                 -max_buffer_percent 1 -max_utilization 90} message]} {
             note "$tag: repair_timing stopped: $message"
+            close_journal
         }
         if {[sta::worst_slack -max] < 0.0 && [output_clock_stage] > 0} {
             set hold [sta::worst_slack -min]
@@ -475,6 +486,7 @@ proc eco_round {tag gates setup hold opens} {
         if {[catch {repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0 -max_buffer_percent 1 \
                 -max_utilization 90} message]} {
             note "$tag: repair_timing -hold stopped: $message"
+            close_journal
         }
     }
     eco_slacks "$tag, after repair (extracted nets, estimates on changed ones)"
