@@ -17,6 +17,13 @@ gds = "$results/6_filled.gds"
 [decks]
 density = true
 
+# The kit's extra rules are left out at this level, as the release bars
+# leave them out above 10,000 cells. On the filled top, two of their decks
+# each grew past 18 GB and the kernel stopped them for lack of memory with
+# the machine otherwise idle (run 37, and extra0 at 40.5 GB in run 36). The
+# partition's sign-off runs them on the same cells and filler.
+extra_rules = false
+
 # Modes, full rate first
 [[mode]]
 name = "func_full"
