@@ -398,11 +398,12 @@ notes, each with the test or run named.
      - Both levels are filled to the kit's density rules, clear of the clock
        nets and of the nets of every setup path within 0.3 ns. The density
        deck is on in sign-off, and flat timing extracts the filler.
-     - sign-off's density deck at both levels (run 36: TM2.c alone, which
-       the chip owns), sign-off ``drc`` of the partition (clean but TM2.c;
-       the top's extra-rule decks are open, killed for memory), ``make
-       flat-timing`` with the filler: every mode and corner met, +0.021 ns
-       setup and +0.003 ns hold at the least (run 36)
+     - sign-off's ``drc`` with the density deck at both levels (run 37:
+       TM2.c alone, which the chip owns; the top without the kit's extra
+       rules, which do not fit the machine's memory there), ``make
+       flat-timing`` with the filler (run 37: every mode and corner met
+       but hold in shift at the fast corner, -0.067 ns at ``rw_req_*``
+       outputs, listed in ``signoff/pending``)
    * - H6
      - The abstract's size holds the monitor's corner, and the notes asked the
        integrator to keep the chip out of it by hand.

@@ -202,11 +202,14 @@ Changes since 1.0
 -----------------
 
 A reading of release 1.0 as the chip's integrator would read it found six
-faults in its hand-off (H1 to H6 in :doc:`design_review`). They are fixed on
-main, on the same routed databases, and ``runs/27_fill_and_handoff.rst``
-records the work and run 36, the project's own build of the filled layouts.
-These changes are meant for release 1.1, which has not been made yet: it
-needs one build from a clean clone with an empty ``build/``.
+faults in its hand-off (H1 to H6 in :doc:`design_review`), which are fixed on
+main (``runs/27_fill_and_handoff.rst``, run 36). Two faults of the register
+bridge then changed the top's RTL after the freeze, so the top was laid out
+anew, and both levels were built from an empty ``build/`` and signed off again
+in run 37 (``runs/28_bridge_layout.rst``). The partition's layout repeats
+release 1.0's (the same sign-off figures, wire length and cell area). These
+changes are meant for release 1.1, which
+has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +247,34 @@ needs one build from a clean clone with an empty ``build/``.
      - sign-off's density deck at both levels and ``drc`` of the partition
        (the top's ``drc`` with the filler is open), ``make flat-timing``
        with the filler
+   * - A read of ``BRIDGE`` in the data phase of a write of ``BRIDGE``
+       returns the register with that write applied.
+     - It returned the error bit still set after a write of 1 to it.
+     - the bench's pipelined register test in ``+test=chan_reset`` (40
+       failures on the AHB slave before the change)
+   * - The AHB side's held copy of a channel-register access has no reset.
+     - ``hresetn`` during a channel-register write could let the channel
+       side capture a mix of held and cleared bits, for example a write of
+       ``CTRL`` with ``track_enable`` 0 in place of one of ``DELAY[0]``.
+     - ``scripts/check_crossing_sources.py`` (fails with the reset put back)
+   * - ``make flat-timing`` fails on a negative slack, and ``make measure``
+       holds the flat chip's insertion delay and each tree's skew to the
+       specification's limits.
+     - Both only printed their figures.
+     - committed good and bad inputs in CI
+   * - The top's sign-off leaves out the kit's extra DRC rules
+       (``decks.extra_rules = false``), as the release bars do above 10,000
+       cells.
+     - On the filled top two of their decks need more memory than the
+       machine has (a ``tool:`` row in ``signoff/pending``).
+     - the partition's sign-off, which runs them on the same cells and
+       filler
+   * - CI runs coverage at both levels.
+     - A dropped bench phase or an unreached branch passed CI.
+     - CI
+   * - The documents state the drain's outcome, the wait states of a
+       channel-register access, when ``BRIDGE.chan_in_reset`` clears, when
+       ``wrap_busy`` falls, when the unselected rate clock and ``hclk`` may
+       stop, and eleven other cases.
+     - They were false or silent there.
+     - own simulations of each figure (listed in the commit)

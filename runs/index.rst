@@ -316,6 +316,18 @@ area after placement or routing, without the macros.
      - 0
      - 0 / open, TM2.c open
      - 816,025 / 356,303
+   * - :doc:`28_bridge_layout` (run 37)
+     - both levels
+     - the partition rebuilt as release 1.0, the top laid out anew after the
+       register bridge's mend, sign-off with the density deck (the top
+       without the kit's extra rules), ``make measure`` (flat shift hold
+       -0.067 ns, listed)
+     - +0.07 / +0.12
+     - 0.00
+     - +0.05 / +0.04
+     - 0
+     - TM2.c open / TM2.c open
+     - 816,025 / 358,770
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:

@@ -15,54 +15,56 @@ more SRAMs).
 **Release 1.0 is commit 6f2bdd4, signed off at both levels** from a clean
 clone ([runs/26](runs/26_release_1_0.rst)). Since then the hand-off has been
 made fit for chip integration and both levels have been filled for density
-([runs/27](runs/27_fill_and_handoff.rst)): supply pins under every feed
-point and the true outline in the abstract, a self-contained SDC per mode
-and corner, a power table, and filler at both levels with sign-off's
-density deck on. The routed databases are still release 1.0's. Run 36
-signed the filled layouts off in the project's own build at commit 69b5826
-(the filler): `rww_quad` is SIGNOFF OPEN (28 checks passed), open only on
-TopMetal2's density, which the chip owns (a `tool:` row in
-`signoff/pending`). The top's run did not finish: its density deck found
-only TopMetal2's rule, but three of its six extra-rule DRC decks were killed
-for lack of memory (one at 40.5 GB) while other jobs of the session ran
-beside it, so the top's DRC on the filled layout is open. Release 1.1 from a
-clean clone has not been run yet.
-Figures below are from the release 1.0 run unless the row names run 36.
+([runs/27](runs/27_fill_and_handoff.rst)), and two faults of the register
+bridge have been mended in the top's RTL, which gave the top a new layout
+([runs/28](runs/28_bridge_layout.rst)). Run 37 built both levels from an
+empty `build/` at commit 3bdf554 (every layout input is as there) and signed
+them off with the density deck on. The partition's layout repeats release
+1.0's: its sign-off figures, wire length and cell area equal the recorded
+ones (sign-off's `record` check). Both levels are SIGNOFF OPEN, not PASS:
+each is open only on TopMetal2's global density, which the chip owns (a
+`tool:` row in `signoff/pending`), and the top's sign-off leaves out the
+kit's extra DRC rules for lack of memory. `make measure` fails on one listed
+miss, hold in shift over the flat chip at the rewrite request outputs.
+Release 1.1 has not been made.
+Figures below are from run 37 unless the row names another run.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit 6cf07fa. A later
 change needs a reason from a sign-off report, a review finding or a failing
-test. The outline that the frozen RTL gives at 52% starting utilization is
-3625.92 x 2590.56 um (1.400:1), a bounding box of 9.393 mm2, 9.291 mm2 less
-the monitor corner; its derivation is in
-[doc/specification.rst](doc/specification.rst).
+test. The one such change, commit bcc030b, mends the register bridge (a
+`BRIDGE` read right behind a clearing write, and the held copy of a
+channel-register access that `hresetn` cleared). The outline that the RTL
+gives at 52% starting utilization is 3625.92 x 2590.56 um (1.400:1), a
+bounding box of 9.393 mm2, 9.291 mm2 less the monitor corner; its derivation
+is in [doc/specification.rst](doc/specification.rst).
 
 ## Targets and results
 
 Setup at the slow corner, hold at the fast corner unless named.
 
-| target | specification | measured (release run, commit 6f2bdd4) | where |
+| target | specification | measured (run 37 unless named) | where |
 |---|---|---|---|
 | throughput, 16 tracks | at least 1.84 Gb/s | 1.8419 Gb/s over a fixed window of 16,384 cycles, 0 stall cycles | bench `+test=workload`, [runs/12](runs/12_throughput.rst) |
 | rewrite latency | at most 12 cycles | 10 cycles | bench, every uncontended set |
-| setup at 8.680 ns | met in every mode | partition +0.073 ns; top +0.036 ns (`rw_req_valid`), +1.099 ns in `func_slow`, +2.931 ns in shift; flat chip with the filler (run 36) +0.021 ns in `func_full` (+0.036 ns without), +0.975 ns in `func_slow`, +2.931 ns in shift | sign-off `slack`, `make flat-timing` |
-| hold, every mode and corner | met | partition +0.050 ns; top +0.053 ns (+0.057 ns in shift); flat chip with the filler (run 36) +0.064 ns in function, +0.003 ns in shift (`rw_req_tag[5]`; +0.005 ns without the filler) | same |
-| insertion delay | at most 5.1 ns, 3.3 ns planned | `clk_chan` 3.648 to 4.185 ns at the slow corner over the flat chip with the filler (run 36; 3.640 to 4.171 ns without), 4.075 ns at most in shift | `make flat-timing` (`clocks.txt`) |
-| skew | 0.7 ns on `clk_chan`, 0.6 ns on `hclk` | `clk_chan` 0.538 ns slow and 0.400 ns fast over the flat chip with the filler (run 36; 0.531 and 0.396 without); `hclk` 0.463 and 0.203 ns; in shift the channel tree keeps its spread, and both trees together on `scan_clk` spread 0.729 ns, which is no skew group of the limits | same, [integration](doc/integration.rst) |
-| rewrite output registers | at most 3.70 ns of insertion | 3.73 to 3.77 ns over the flat chip (run 35's layout, the same), **open**; their outputs meet the budget (+0.036 ns) | [runs/25](runs/25_shift_output_hold.rst) |
-| rate switch | within 8 `clk_slow` cycles, phases of at least 4.3 ns | shortest phase 4.334, 4.331 and 4.334 ns at the slow, typical and fast corners; longest switch 5.02 cycles | `make switch-sim-netlist` |
+| setup at 8.680 ns | met in every mode | partition +0.073 ns; top +0.116 ns (`rw_req_mask[12]`), +1.191 ns in `func_slow`, +2.898 ns in shift; flat chip with the filler +0.052 ns in `func_full` (inside a partition), +0.937 ns in `func_slow`, +2.896 ns in shift | sign-off `slack`, `make flat-timing` |
+| hold, every mode and corner | met | partition +0.050 ns; top +0.088 ns (+0.043 ns in shift); flat chip with the filler +0.064 ns in function, **-0.067 ns in shift** at 33 endpoints (`rw_req_mask[10]` worst; listed in `signoff/pending`) | same |
+| insertion delay | at most 5.1 ns, 3.3 ns planned | `clk_chan` 3.576 to 4.194 ns at the slow corner over the flat chip with the filler, 4.075 ns at most in shift | `make clock-limits` (`clocks.txt`) |
+| skew | 0.7 ns on `clk_chan`, 0.6 ns on `hclk` | `clk_chan` 0.617 ns slow and 0.422 ns fast over the flat chip with the filler; `hclk` 0.411 and 0.175 ns; in shift each tree keeps its spread (channel tree 0.617 ns, `hclk` tree 0.411 ns) | same, [integration](doc/integration.rst) |
+| rewrite output registers | at most 3.70 ns of insertion | 3.649 to 3.742 ns over the flat chip, **open**; their outputs meet the budget in function (+0.10 ns flat), and miss hold in shift over the flat chip (below) | `signoff/pending` |
+| rate switch | within 8 `clk_slow` cycles, phases of at least 4.3 ns | shortest phase 4.336, 4.334 and 4.337 ns at the slow, typical and fast corners; longest switch 5.02 cycles | `make switch-sim-netlist` |
 | scan | 20 chains, every flop | 20 chains, 25,209 flops, each flushed (4 chains, 5,611 flops, in the partition alone) | `make scan-sim` |
-| IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.066% (0.79 mV) | sign-off `ir`, fed at the chip's strap crossings |
-| DRC, LVS | clean | 0 markers and matched at both levels (release 1.0); with the filler and the density deck (run 36), the partition has 0 markers but TopMetal2's global density (TM2.c), which the chip owns, and LVS matched; the top's density deck found only TM2.c, and its DRC and LVS did not finish (extra-rule decks killed for memory) | sign-off |
-| density | the kit's rules, section 5 of the layout rules | partition: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6%; block: Activ 40.5%, Metal2 39.5%, TopMetal1 28.3%; TopMetal2 0%, left to the chip | sign-off `drc` density deck (run 36) |
+| IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.069% (0.83 mV) | sign-off `ir`, fed at the chip's strap crossings |
+| DRC, LVS | clean | with the filler and the density deck, 0 markers at both levels but TopMetal2's global density (TM2.c), which the chip owns; the top without the kit's extra rules, which do not fit the machine's memory there (`signoff/pending`); LVS matched at both levels (the top's on the partition's sign-off of the same GDS, below) | sign-off |
+| density | the kit's rules, section 5 of the layout rules | partition: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6%; block: Activ 40.5%, GatPoly 15.6%, Metal1 to Metal5 42.1, 39.6, 37.5, 38.5 and 40.3%, TopMetal1 28.3%; TopMetal2 0%, left to the chip | sign-off `drc` density deck |
 | power | stated per mode | 204.5 mW (170.4 mA) in `func_full`, 136.5 mW in `func_slow`, 122.9 mW in shift at the typical corner, without the filler's capacitance | `make power-table`, [integration](doc/integration.rst) |
-| antenna | no miss | none in sign-off at either level; the stricter deck reads 0 markers on the partition's GDS alone and on the top's (run 35's layout) | sign-off, `scripts/check_antenna_strict.sh`, [runs/15](runs/15_antenna_strict.rst) |
+| antenna | no miss | none in sign-off at either level; the stricter deck read 0 markers on the partition's GDS and on run 35's top, and has not run on run 37's top | sign-off, `scripts/check_antenna_strict.sh`, [runs/15](runs/15_antenna_strict.rst) |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 40,603 cells at `OFFSETS` = 24 | synthesis |
 | outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1), 9,393,163 um2; partition 874.08 x 2218.86 um, 51.98% at the start, 73.4% final | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
 | channels between partitions | at most 30 um | 29.76 um | floorplan generator |
 | nothing on TopMetal2, keep-out empty to TopMetal1 | required | no TopMetal2 shape in either GDS; keep-out empty on 14 drawn layers | `make layout-checks` |
-| coverage | 90% of lines and branches | partition 100% and 99.5%, top 99.1% and 98.6% | sign-off `coverage` |
+| coverage | 90% of lines and branches | partition 100% and 99.5%, top 99.1% and 98.6% | sign-off `coverage`, also in CI |
 | mutants | 85% and 70% | partition 93.3% and 100%, top 96.7% and 90% | sign-off `mutants`, [verification](doc/verification.rst) |
-| hand-off views | every view, models within 25 ps | every view written; timing models within 25 ps of the layout at every port in 9 modes and corners; abstract check PASS with all 2,464 feed points on a supply pin and the `OVERLAP` outline; chip SDC within 0.4 ps of flat timing in every mode at both corners (run 36) | `make handoff` |
+| hand-off views | every view, models within 25 ps | every view written; timing models within 25 ps of the layout at every port in 9 modes and corners; abstract check PASS with all 2,464 feed points on a supply pin and the `OVERLAP` outline; chip SDC within 0.4 ps of flat timing in every mode at both corners | `make handoff` |
 
 ## Status
 
@@ -81,30 +83,61 @@ Closed since release 1.0 (hand-off review H1 to H6 in
   (`make power-table`).
 - Fill: both levels filled to the kit's density rules, clear of the clock
   nets and the critical nets, with sign-off's density deck on; flat timing
-  extracts the filler and meets every mode and corner (run 36).
+  extracts the filler.
 - The monitor's corner is an `OVERLAP` shape of the abstract.
 - The notes brought to the layouts they name.
 
+Closed since, with the layout of run 37 ([runs/28](runs/28_bridge_layout.rst)):
+
+- Register bridge: a `BRIDGE` read in the data phase of a write of `BRIDGE`
+  returns the register with the write applied (bench test in
+  `+test=chan_reset`, seen to fail on the RTL before); the AHB side's held
+  copy of a channel-register access has no reset, so a write that `hresetn`
+  cuts lands whole or not at all (`scripts/check_crossing_sources.py`, seen
+  to fail with the reset put back). Both levels were signed off again on
+  that layout, and `make measure` ran on it (it fails on the flat shift-hold
+  miss below).
+- Checks that can fail: `make flat-timing` fails on a negative slack, and
+  `make measure` fails where the flat chip's insertion delay is over 5.1 ns
+  or a tree's spread is over its skew limit (each seen to fail on committed
+  bad inputs, which CI runs); CI runs coverage at both levels.
+- The documents: the drain's outcome, wait states, when
+  `BRIDGE.chan_in_reset` clears, when `wrap_busy` falls, lock rules after
+  the last report, and when the unselected rate clock and `hclk` may stop.
+- The ECO stage closes the undo journal that a failed `repair_timing`
+  leaves open, which crashed OpenROAD on run 37's top.
+
 Open:
 
-- Release 1.1 from a clean clone with an empty `build/` (`make signoff`,
-  `make handoff`, `--release` at both levels) has not been run; run 36 is the
-  project's own build.
-- The top's sign-off on the filled layout: the kernel killed three of the six
-  extra-rule DRC decks for lack of memory (extra0 at 40.5 GB of the
-  machine's 47) while this session's hand-off, power and CI runs shared the
-  machine. It must run again
-  with the machine otherwise idle, and if one deck alone does not fit, that
-  is a `tool:` row.
+- Flat timing misses hold in `scan_shift` at the fast corner by 0.067 ns at
+  33 endpoints, the `rw_req_*` outputs worst, so `make measure` fails. Over
+  the flat chip the output budgets count from a mean `scan_clk` arrival
+  0.25 ns later than over the top's own registers, where the top's sign-off
+  meets them (+0.043 ns). Buffering the outputs would cost their `func_full`
+  setup at the top (+0.116 ns), so the output registers' clock arrival has to
+  move (row `flat_shift_hold`).
+- Release 1.1 has not been made: it needs `signoff run --release` at both
+  levels from a clean clone, and the release bars allow nothing open, while
+  TopMetal2's density is open at both levels (below).
 - TopMetal2's global density (TM2.c) at both levels: the block leaves
   TopMetal2 to the chip's straps and fill, and sign-off's density deck
   cannot be told so (`tool:` rows in `signoff/pending`). Sign-off is
   therefore OPEN, not PASS, on the filled layouts.
 - Sign-off's extraction skips fill, so its timing has no filler (`tool:`
-  row); `make flat-timing` with the filler stands in.
-- The rewrite request registers see `clk_chan` at 3.73 to 3.77 ns over the
+  row, retried on run 37's partition with the same result); `make
+  flat-timing` with the filler stands in.
+- `hclk` may stop between transfers, but after a channel reset that came
+  and went while it was stopped, a channel-register access in the first
+  five `hclk` edges after the restart can end with an error although its
+  write was done, and pass stale read data to the access after it (own
+  simulation). The integration notes forbid such an access; the design does
+  not prevent it.
+- The rewrite request registers see `clk_chan` at 3.649 to 3.742 ns over the
   flat chip at the slow corner, against 3.70 ns planned. Their outputs meet
-  the budget (+0.021 ns at `rw_req_valid` with the filler).
+  the budget in function (+0.10 ns over the flat chip with the filler).
+- The top's sign-off leaves out the kit's extra DRC rules, two of whose decks
+  need more memory than the machine has on the filled top (`tool:` row
+  `top_extra_rules`); the partition's sign-off runs them.
 - Sign-off's `lef` check of the abstract cannot finish on this machine
   (`tool:` row: std::bad_alloc while flattening the top's layout, held to
   32, 40 and 44 GB of the machine's 47); `scripts/check_abstract.py`
@@ -121,10 +154,10 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, unit tests, own simulations, bench and mutants at both levels, both levels through placement, flow and floorplan checks, IR feed points, early sign-off |
-| `make signoff` | both levels from a clean checkout to GDS at 8 threads, the sign-off command on each (8 cores), then `make measure` (about 3.5 hours from empty) |
+| `bash .ci/run` | the test command: model tests, unit tests, own simulations, the crossing-source check, the flat-timing and clock-limit checks on committed inputs, bench, coverage and mutants at both levels, both levels through placement, flow and floorplan checks, IR feed points, early sign-off |
+| `make signoff` | both levels from a clean checkout to GDS at 8 threads, the sign-off command on each (8 cores), then `make measure` (about 4.5 hours from empty) |
 | `signoff run signoff/NAME.toml --release` | the release bars on a level, after `make signoff` |
-| `make measure` | clock tables, layout checks, flat timing, scan shift simulation and the rate-switch simulation on the final netlist |
+| `make measure` | clock tables, layout checks, flat timing (fails on a negative slack), the flat chip's insertion delay and skew against their limits, scan shift simulation and the rate-switch simulation on the final netlist |
 | `make handoff` | GDS, abstract, netlists, parasitics, chip constraints, timing models and their budgets into `build/handoff`, with their checks |
 | `make power-table` | power per mode and corner with its activity, into `doc/power_table.rst.inc` |
 | `make quad-final`, `make top-final` | one level to GDS, into `build/` |
