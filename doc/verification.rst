@@ -351,7 +351,9 @@ Continuous integration
 simulations, then the summary and clock-limit checks on the committed
 inputs in ``tests/cases/flat_timing``. Each good input must pass, and each
 bad one must exit with status 1 and print the lines that name its misses,
-so that a crash does not count as a caught miss. Next come ``signoff run
+so that a crash does not count as a caught miss. The crossing-source check
+runs on the RTL and on the RTL with ``tests/faults/bridge_held_reset.patch``,
+where it must fail the same way. Next come ``signoff run
 --only lock,design,bench,coverage,mutants`` on both levels, both levels
 through global placement with the flow and floorplan checks, the IR feed
 points, and early sign-off on both levels.
