@@ -205,8 +205,10 @@ A reading of release 1.0 as the chip's integrator would read it found six
 faults in its hand-off (H1 to H6 in :doc:`design_review`), which are fixed on
 main (``runs/27_fill_and_handoff.rst``, run 36). Two faults of the register
 bridge then changed the top's RTL after the freeze, so the top was laid out
-anew, and both levels were built from an empty ``build/`` and signed off again
-in run 37 (``runs/28_bridge_layout.rst``). The partition's layout repeats
+anew, and both levels were built from an empty ``build/`` and run through
+sign-off again in run 37 (``runs/28_bridge_layout.rst``): the partition is
+SIGNOFF OPEN on TopMetal2's density alone, and the top SIGNOFF FAIL on one
+``lvs`` item, which cannot take an OPEN partition as clean. The partition's layout repeats
 release 1.0's (the same sign-off figures, wire length and cell area). These
 changes are meant for release 1.1, which
 has not been made yet.

@@ -73,7 +73,7 @@ beside the top's flow), and then ``make measure``.
      - 17:04
    * - ``signoff run signoff/lysithea_rww.toml -j 8 --record`` again
      - 17:05
-     - TOP2_END
+     - 18:04
 
 The partition repeated release 1.0: its ECO stage read -0.147 ns on the
 routed database and +0.073 ns after one round, as in run 20, and its
@@ -159,6 +159,22 @@ was signed off again on the GDS that the top holds (SIGNOFF OPEN, 29
 passed, open only on TM2.c, the same figures), and then the top. That first
 top run had also counted no power for the partitions (7.16 mW in place of
 about 204 mW), so its figures were not kept.
+
+The second top run showed the rest of the cause. ``levels`` now named the
+partition's report and took it as listed (a pending row), but ``lvs`` still
+stopped on the partition, as an error::
+
+    ERROR lvs          12 of 13 items passed, 1005 s
+            error inside/rww_quad: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    SIGNOFF FAIL lysithea_rww (not signed off): 27 passed; failed: lvs; open: drc, levels; not applicable: frozen, rebuilt, faults, record
+
+Sign-off takes a partition as clean only from a run that passed, and the
+partition's run is OPEN on TopMetal2's density alone, which the chip owns. In
+release 1.0 the partition passed, since the density deck was off. An error is
+not held by the pending list, so the top's verdict is FAIL. Two ways out are
+open: the partition's SPICE netlist as the macro's netlist, or the density
+deck at the top alone, which sees the whole filled block. Both need new
+sign-off runs of both levels and were not made in this session.
 
 Results
 -------

@@ -319,9 +319,10 @@ area after placement or routing, without the macros.
    * - :doc:`28_bridge_layout` (run 37)
      - both levels
      - the partition rebuilt as release 1.0, the top laid out anew after the
-       register bridge's mend, sign-off with the density deck (the top
-       without the kit's extra rules), ``make measure`` (flat shift hold
-       -0.067 ns, listed)
+       register bridge's mend, sign-off with the density deck (partition
+       OPEN on TM2.c; top without the kit's extra rules, FAIL on ``lvs``
+       ``inside/rww_quad`` since the partition is OPEN), ``make measure``
+       (flat shift hold -0.067 ns, listed)
      - +0.07 / +0.12
      - 0.00
      - +0.05 / +0.04

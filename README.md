@@ -18,15 +18,18 @@ made fit for chip integration and both levels have been filled for density
 ([runs/27](runs/27_fill_and_handoff.rst)), and two faults of the register
 bridge have been mended in the top's RTL, which gave the top a new layout
 ([runs/28](runs/28_bridge_layout.rst)). Run 37 built both levels from an
-empty `build/` at commit 3bdf554 (every layout input is as there) and signed
-them off with the density deck on. The partition's layout repeats release
+empty `build/` at commit 3bdf554 (every layout input is as there) and ran
+sign-off on them with the density deck on. The partition's layout repeats release
 1.0's: its sign-off figures, wire length and cell area equal the recorded
-ones (sign-off's `record` check). Both levels are SIGNOFF OPEN, not PASS:
-each is open only on TopMetal2's global density, which the chip owns (a
-`tool:` row in `signoff/pending`), and the top's sign-off leaves out the
-kit's extra DRC rules for lack of memory. `make measure` fails on one listed
-miss, hold in shift over the flat chip at the rewrite request outputs.
-Release 1.1 has not been made.
+ones (sign-off's `record` check). Neither level is signed off. The
+partition is SIGNOFF OPEN, open only on TopMetal2's global density, which
+the chip owns (a `tool:` row in `signoff/pending`). The top is SIGNOFF FAIL
+on one item: its `lvs` takes a partition as clean only from a partition run
+that passed, and the partition's is OPEN for that density rule. Every other
+check of the top passed or is open on the same density rule, and its
+sign-off leaves out the kit's extra DRC rules for lack of memory. `make
+measure` fails on one listed miss, hold in shift over the flat chip at the
+rewrite request outputs. Release 1.1 has not been made.
 Figures below are from run 37 unless the row names another run.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit 6cf07fa. A later
@@ -54,7 +57,7 @@ Setup at the slow corner, hold at the fast corner unless named.
 | rate switch | within 8 `clk_slow` cycles, phases of at least 4.3 ns | shortest phase 4.336, 4.334 and 4.337 ns at the slow, typical and fast corners; longest switch 5.02 cycles | `make switch-sim-netlist` |
 | scan | 20 chains, every flop | 20 chains, 25,209 flops, each flushed (4 chains, 5,611 flops, in the partition alone) | `make scan-sim` |
 | IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.069% (0.83 mV) | sign-off `ir`, fed at the chip's strap crossings |
-| DRC, LVS | clean | with the filler and the density deck, 0 markers at both levels but TopMetal2's global density (TM2.c), which the chip owns; the top without the kit's extra rules, which do not fit the machine's memory there (`signoff/pending`); LVS matched at both levels (the top's on the partition's sign-off of the same GDS, below) | sign-off |
+| DRC, LVS | clean | with the filler and the density deck, 0 markers at both levels but TopMetal2's global density (TM2.c), which the chip owns; the top without the kit's extra rules, which do not fit the machine's memory there; LVS matched in the partition's sign-off and in 12 of 13 items of the top's, whose `inside/rww_quad` item is an error because the partition's sign-off is OPEN (`signoff/pending`) | sign-off |
 | density | the kit's rules, section 5 of the layout rules | partition: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6%; block: Activ 40.5%, GatPoly 15.6%, Metal1 to Metal5 42.1, 39.6, 37.5, 38.5 and 40.3%, TopMetal1 28.3%; TopMetal2 0%, left to the chip | sign-off `drc` density deck |
 | power | stated per mode | 204.5 mW (170.4 mA) in `func_full`, 136.5 mW in `func_slow`, 122.9 mW in shift at the typical corner, without the filler's capacitance | `make power-table`, [integration](doc/integration.rst) |
 | antenna | no miss | none in sign-off at either level; the stricter deck read 0 markers on the partition's GDS and on run 35's top, and has not run on run 37's top | sign-off, `scripts/check_antenna_strict.sh`, [runs/15](runs/15_antenna_strict.rst) |
@@ -94,9 +97,9 @@ Closed since, with the layout of run 37 ([runs/28](runs/28_bridge_layout.rst)):
   `+test=chan_reset`, seen to fail on the RTL before); the AHB side's held
   copy of a channel-register access has no reset, so a write that `hresetn`
   cuts lands whole or not at all (`scripts/check_crossing_sources.py`, seen
-  to fail with the reset put back). Both levels were signed off again on
-  that layout, and `make measure` ran on it (it fails on the flat shift-hold
-  miss below).
+  to fail with the reset put back). Both levels went through sign-off again
+  on that layout (partition OPEN, top FAIL on one `lvs` item, below), and
+  `make measure` ran on it (it fails on the flat shift-hold miss below).
 - Checks that can fail: `make flat-timing` fails on a negative slack, and
   `make measure` fails where the flat chip's insertion delay is over 5.1 ns
   or a tree's spread is over its skew limit (each seen to fail on committed
@@ -116,6 +119,12 @@ Open:
   meets them (+0.043 ns). Buffering the outputs would cost their `func_full`
   setup at the top (+0.116 ns), so the output registers' clock arrival has to
   move (row `flat_shift_hold`).
+- The top's sign-off fails `lvs` item `inside/rww_quad` ("nothing shows that
+  this macro is clean"), since the partition's sign-off is OPEN on TM2.c,
+  and sign-off reports it as an error, which the pending list cannot hold.
+  Ways out: give the partition's SPICE netlist as the macro's netlist, or
+  judge density at the top alone, where the whole filled block is seen; both
+  need new sign-off runs of both levels, not made in this session.
 - Release 1.1 has not been made: it needs `signoff run --release` at both
   levels from a clean clone, and the release bars allow nothing open, while
   TopMetal2's density is open at both levels (below).
