@@ -241,6 +241,9 @@ every corner (longest switch 5.02 ``clk_slow`` cycles), and the layout checks
 passed (nothing on TopMetal2, the keep-out empty on 14 layers, both
 floorplans as planned).
 
+``make power-table`` on the final sign-off runs gives 205.1 mW in
+``func_full``, 137.0 mW in ``func_slow`` and 123.0 mW in shift at the typical
+corner, and reproduces the top's sign-off power (205.1371 mW) exactly.
 ``make handoff`` passed on these layouts: the timing models within 25 ps of
 the layout at every port in 9 modes and corners, the abstract with all 2,464
 feed points on a supply pin, and the chip constraints within 0.4 ps of flat

@@ -59,7 +59,7 @@ Setup at the slow corner, hold at the fast corner unless named.
 | IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.069% (0.83 mV) | sign-off `ir`, fed at the chip's strap crossings |
 | DRC, LVS | clean | with the filler and the density deck, 0 markers at both levels but TopMetal2's global density (TM2.c), which the chip owns; the top without the kit's extra rules, which do not fit the machine's memory there; LVS matched in the partition's sign-off and in 12 of 13 items of the top's, whose `inside/rww_quad` item is an error because the partition's sign-off is OPEN (`signoff/pending`) | sign-off |
 | density | the kit's rules, section 5 of the layout rules | partition: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6%; block: Activ 40.5%, GatPoly 15.6%, Metal1 to Metal5 42.1, 39.6, 37.5, 38.5 and 40.3%, TopMetal1 28.3%; TopMetal2 0%, left to the chip | sign-off `drc` density deck |
-| power | stated per mode | 204.5 mW (170.4 mA) in `func_full`, 136.5 mW in `func_slow`, 122.9 mW in shift at the typical corner, without the filler's capacitance | `make power-table`, [integration](doc/integration.rst) |
+| power | stated per mode | 205.1 mW (170.9 mA) in `func_full`, 137.0 mW in `func_slow`, 123.0 mW in shift at the typical corner, without the filler's capacitance; 251.8 mW in `func_full` at the fast corner | `make power-table`, [integration](doc/integration.rst) |
 | antenna | no miss | none in sign-off at either level; the stricter deck read 0 markers on the partition's GDS and on run 35's top, and has not run on run 37's top | sign-off, `scripts/check_antenna_strict.sh`, [runs/15](runs/15_antenna_strict.rst) |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 40,603 cells at `OFFSETS` = 24 | synthesis |
 | outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1), 9,393,163 um2; partition 874.08 x 2218.86 um, 51.98% at the start, 73.4% final | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
