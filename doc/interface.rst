@@ -284,7 +284,12 @@ to the written field [13:0] (a write of 0x4000 gives 408), and its bounds
 follow ``OFFSETS`` as given in :doc:`specification`. After ``chan_rst_n``
 rises, ``BRIDGE.chan_in_reset`` reads 0, and channel-register accesses are
 served, for an address phase at the fourth ``hclk`` edge after the seventh
-``clk_chan`` edge, or later. A sticky bit (``STATUS.overflow``,
+``clk_chan`` edge and at the sixth ``hclk`` edge after ``chan_rst_n`` rises,
+whichever is later, or after it. While ``hclk`` runs, the first bound is
+the later one; after a channel reset that came while ``hclk`` was stopped,
+the second counts the ``hclk`` edges after the restart, and a read of
+``BRIDGE`` at the fourth or fifth of them returns ``chan_in_reset`` set. A
+sticky bit (``STATUS.overflow``,
 ``BRIDGE.error``) stays set when its event falls in the cycle of the write
 that clears it. A read of ``BRIDGE`` in the data phase of a write of
 ``BRIDGE`` returns the register with that write applied.
