@@ -92,7 +92,8 @@ TOP_STAMP_grt = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,pre
     top_balance.tcl corner_rc.tcl)
 TOP_STAMP_route = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
 TOP_STAMP_eco = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,eco.mk top_rc.tcl) \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl spef_opens.py corner_rc.tcl)
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl eco_chip_hold.tcl spef_opens.py corner_rc.tcl) \
+    $(QUAD_VIEWS)/rww_quad_latency_signoff_fast.txt $(QUAD_VIEWS)/rww_quad_registers.txt
 TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 TOP_STAMP_fill = $(addprefix $(PROJECT_DIR)/flow/scripts/,fill.py fill_keepout.tcl)
 

@@ -53,31 +53,17 @@ proc env_or {name default} {
 set setup_margin [env_or ECO_SETUP_MARGIN 0.05]
 set hold_margin [env_or ECO_HOLD_MARGIN 0.02]
 set antenna_target [env_or ECO_ANTENNA_TARGET 0.8]
+# Setup slack that hold repair must leave
+set hold_setup_margin [env_or ECO_HOLD_SETUP_MARGIN 0.0]
 
-# Output hold in scan_shift against the whole chip's mean clock arrival
-# In scan_shift the constraints count the output budgets from the mean clock
-# arrival at the registers (at_mean_arrival). A top's session sees only the
-# top's own registers, since the partitions are abstracts, and their mean
-# lies earlier than the mean over every register of the flat chip, which is
-# where the chip's reference stands (make flat-timing on the layouts of
-# e29afc8: rw_req_valid +0.123 ns in the top's sign-off against -0.007 ns
-# flat, 0.130 ns apart). With ECO_OUTPUT_HOLD_EXTRA set, a scan_shift session
-# takes that much off the minimum output delay of every output port, from
-# the reference pin that the constraints chose, so that hold repair pads the
-# outputs that the flat chip would miss. Only this session's timing changes;
-# the constraints that sign-off and the views read are not touched.
-set output_hold_extra [env_or ECO_OUTPUT_HOLD_EXTRA 0.0]
-if {$output_hold_extra > 0.0 && [info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "scan_shift"} {
-    set chosen [array names ::clock_arrival::chosen scan_clk,*]
-    if {[llength $chosen] != 1} {
-        error "eco: expected one reference pin of scan_clk from the constraints, found [llength $chosen]"
-    }
-    set reference $::clock_arrival::chosen([lindex $chosen 0])
-    set_output_delay -min [expr {-$output_hold_extra}] -clock scan_clk -reference_pin $reference \
-        -add_delay [all_outputs]
-    puts [format "eco: minimum output delay -%.3f ns on every output from %s in this session" \
-        $output_hold_extra [get_full_name $reference]]
-}
+# Output hold in shift against the whole chip's mean clock arrival
+# With ECO_CHIP_BLOCK set, a session of a mode in ECO_CHIP_HOLD_MODES asks
+# the outputs of ECO_CHIP_HOLD_PORTS for the hold that flat timing asks of
+# them in scan_shift, from the chip's mean clock arrival with the
+# partitions' registers counted (flow/scripts/eco_chip_hold.tcl).
+set chip_hold_modes [env_or ECO_CHIP_HOLD_MODES flow]
+set session_mode [env_or ECO_MODE flow]
+set chip_hold [expr {[env_or ECO_CHIP_BLOCK ""] ne "" && $session_mode in $chip_hold_modes}]
 set work [file join $::env(RESULTS_DIR) eco]
 file mkdir $work
 set report_lines {}
@@ -483,7 +469,7 @@ proc eco_round {tag gates setup hold opens} {
         }
     }
     if {$hold < $::hold_margin} {
-        if {[catch {repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0 -max_buffer_percent 1 \
+        if {[catch {repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin -max_buffer_percent 1 \
                 -max_utilization 90} message]} {
             note "$tag: repair_timing -hold stopped: $message"
             close_journal
@@ -586,6 +572,10 @@ proc route_detailed_attempts {} {
 
 # Mend, route and check until the extraction shows no miss
 eco_extract routed
+if {$chip_hold} {
+    source [file join $scripts eco_chip_hold.tcl]
+    chip_output_hold
+}
 lassign [eco_slacks "routed database"] setup hold
 set gates [antenna_check routed]
 set opens [partial_nets]
