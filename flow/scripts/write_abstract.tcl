@@ -30,20 +30,24 @@ puts "abstract: $views/$::env(DESIGN_NAME).lef"
 # Record the registers' mean clock latency from the pin, and their count
 # The top balances its own tree against the latency, and its ECO stage
 # weighs the partitions' registers by the count in the chip's mean arrival.
+# Views of a database without a tree (CI's placed views) have neither: the
+# latency reads 0 and no count is written.
 set clock [lindex [all_clocks] 0]
 set latency [mean_clock_arrival [get_name $clock] $corner]
 set handle [open $views/$::env(DESIGN_NAME)_latency_$corner.txt w]
 puts $handle [format %.4f $latency]
 close $handle
 puts "abstract: mean register latency [format %.3f $latency] ns at $corner"
-set registers [dict size [lindex [::clock_arrival::measure [get_name $clock]] 1]]
-if {$registers < 1} {
-    error "abstract: no register on [get_name $clock]"
+if {$::clock_tree_built} {
+    set registers [dict size [lindex [::clock_arrival::measure [get_name $clock]] 1]]
+    if {$registers < 1} {
+        error "abstract: no register on [get_name $clock]"
+    }
+    set handle [open $views/$::env(DESIGN_NAME)_registers.txt w]
+    puts $handle $registers
+    close $handle
+    puts "abstract: $registers registers on [get_name $clock]"
 }
-set handle [open $views/$::env(DESIGN_NAME)_registers.txt w]
-puts $handle $registers
-close $handle
-puts "abstract: $registers registers on [get_name $clock]"
 
 # Record the latency again with sign-off's capacitance of the corner
 # The views and the latency above take the extraction's nominal capacitance
