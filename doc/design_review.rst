@@ -398,12 +398,12 @@ notes, each with the test or run named.
      - Both levels are filled to the kit's density rules, clear of the clock
        nets and of the nets of every setup path within 0.3 ns. The density
        deck is on in sign-off, and flat timing extracts the filler.
-     - sign-off's ``drc`` with the density deck at both levels (run 37:
-       TM2.c alone, which the chip owns; the top without the kit's extra
-       rules, which do not fit the machine's memory there), ``make
-       flat-timing`` with the filler (run 37: every mode and corner met
-       but hold in shift at the fast corner, -0.067 ns at ``rw_req_*``
-       outputs, listed in ``signoff/pending``)
+     - sign-off's ``drc`` with the density deck (run 38: on the whole block
+       in the top's sign-off, TM2.c alone, which the chip owns; the top
+       without the kit's extra rules, which do not fit the machine's memory
+       there), ``make flat-timing`` with the filler (run 38: every mode and
+       corner met, hold in shift +0.007 ns; run 37 had missed it by
+       0.067 ns at the ``rw_req_*`` outputs)
    * - H6
      - The abstract's size holds the monitor's corner, and the notes asked the
        integrator to keep the chip out of it by hand.

@@ -206,12 +206,14 @@ faults in its hand-off (H1 to H6 in :doc:`design_review`), which are fixed on
 main (``runs/27_fill_and_handoff.rst``, run 36). Two faults of the register
 bridge then changed the top's RTL after the freeze, so the top was laid out
 anew, and both levels were built from an empty ``build/`` and run through
-sign-off again in run 37 (``runs/28_bridge_layout.rst``): the partition is
-SIGNOFF OPEN on TopMetal2's density alone, and the top SIGNOFF FAIL on one
-``lvs`` item, which cannot take an OPEN partition as clean. The partition's layout repeats
-release 1.0's (the same sign-off figures, wire length and cell area). These
-changes are meant for release 1.1, which
-has not been made yet.
+sign-off again in run 37 (``runs/28_bridge_layout.rst``). On that layout flat
+timing missed hold in shift at the rewrite request outputs, which the top's
+ECO stage now meets against the flat chip's mean clock arrival; run 38 laid
+the top out again from its ECO stage on (``runs/29_shift_hold_reference.rst``):
+the partition is SIGNOFF PASS, and the top SIGNOFF OPEN on TopMetal2's global density alone. The
+partition's layout repeats release 1.0's (the same sign-off figures, wire
+length and cell area). These changes are meant for release 1.1, which has
+not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +248,8 @@ has not been made yet.
        and critical nets, with the density deck on in sign-off.
      - The block stood below the kit's minimum densities, and filler added
        later would have gone untimed.
-     - sign-off's density deck at both levels and ``drc`` of the partition
-       (the top's ``drc`` with the filler is open), ``make flat-timing``
+     - sign-off's density deck on the whole block in the top's ``drc``
+       (open on TopMetal2's global density alone), ``make flat-timing``
        with the filler
    * - A read of ``BRIDGE`` in the data phase of a write of ``BRIDGE``
        returns the register with that write applied.
@@ -271,11 +273,27 @@ has not been made yet.
        machine has (a ``tool:`` row in ``signoff/pending``).
      - the partition's sign-off, which runs them on the same cells and
        filler
+   * - The top's ECO stage holds the rewrite request outputs to the hold
+       that flat timing asks in shift, from the chip's mean clock arrival
+       with the partitions' registers counted, and pads them on extracted
+       timing; it takes out clock stages ahead of their clock gate one at a
+       time.
+     - Flat timing missed hold in shift at 33 outputs by up to 0.067 ns on
+       run 37's top, which the top's own sign-off met.
+     - ``make flat-timing`` (+0.007 ns in shift at the fast
+       corner, run 38)
+   * - The partition's sign-off leaves the kit's density rules to the top's,
+       which judges them on the whole filled block.
+     - On the partition alone the deck also judged TopMetal2's global
+       density, which only the chip can meet, so that the partition could
+       not pass and the top's ``lvs`` could not take it as clean.
+     - the top's sign-off ``drc``, density deck
    * - CI runs coverage at both levels.
      - A dropped bench phase or an unreached branch passed CI.
      - CI
    * - The documents state the drain's outcome, the wait states of a
-       channel-register access, when ``BRIDGE.chan_in_reset`` clears, when
+       channel-register access, when ``BRIDGE.chan_in_reset`` clears (also
+       after a channel reset that came while ``hclk`` was stopped), when
        ``wrap_busy`` falls, when the unselected rate clock and ``hclk`` may
        stop, and eleven other cases.
      - They were false or silent there.

@@ -293,21 +293,20 @@ counts the partition pins and the rate mux's synchronizer as sinks.
 In run 37 (``runs/28_bridge_layout.rst``, the layouts after the register
 bridge's mend), ``make measure`` failed, as it should, on flat timing: hold
 in ``scan_shift`` at the fast corner missed by 0.067 ns at 33 endpoints, the
-worst five of them ``rw_req_*`` outputs (a listed miss in
-``signoff/pending``). Every other mode and corner met (setup +0.052 ns in
-``func_full``, +0.937 ns in ``func_slow``, +2.896 ns in shift, hold +0.064 ns
-in function). The clock-limit check, run on the same table, passed in every
-mode and corner, with 0.083 ns to spare on the channel tree's skew (0.617 ns
-at the slow corner) and the tree tracing found 33,565 pins on the channel
-tree and 150 on the ``hclk`` tree, and no sink outside both. The switch
-simulation passed (shortest phase 4.336, 4.334 and 4.337 ns at the slow,
-typical and fast corners, longest switch 5.02 ``clk_slow`` cycles), every
-chain shifted (4 chains of 5,611 flops, 20 chains of 25,209 flops), and
-nothing lay on TopMetal2 or in the keep-out. ``make handoff``'s checks
-passed on the same layouts: the timing models within 25 ps at every port in
-9 modes and corners, the abstract with all 2,464 feed points on a pin, and
-the chip constraints within 0.4 ps of flat timing in every mode at both
-corners (the shift hold miss included, -0.0674 ns against -0.067 ns).
+``rw_req_*`` outputs. In run 38 (``runs/29_shift_hold_reference.rst``, the
+top's ECO stage holding those outputs to the flat chip's hold) ``make
+measure`` passed: flat timing met every mode and corner (hold in shift
++0.007 ns at ``rw_req_mask[2]``, setup +0.005 ns in ``func_full`` at
+``rw_req_mask[9]``, +0.937 ns in ``func_slow``, +2.896 ns in shift, hold
++0.064 ns in function), the clock limits held (the channel tree's skew
+0.614 ns at the slow corner against 0.7 ns), the switch simulation passed
+(shortest phase 4.336, 4.334 and 4.337 ns at the slow, typical and fast
+corners, longest switch 5.02 ``clk_slow`` cycles), every chain shifted (4
+chains of 5,611 flops, 20 chains of 25,209 flops), and nothing lay on
+TopMetal2 or in the keep-out. ``make handoff``'s checks passed on the same
+layouts: the timing models within 25 ps at every port in 9 modes and
+corners, the abstract, and the chip constraints within 0.2 ps of flat
+timing in every mode at both corners.
 
 In run 36 (the layouts of release 1.0 with the filler of commit 69b5826,
 ``runs/27_fill_and_handoff.rst``), flat timing with the filler met every

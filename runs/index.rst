@@ -329,6 +329,18 @@ area after placement or routing, without the macros.
      - 0
      - TM2.c open / TM2.c open
      - 816,025 / 358,770
+   * - :doc:`29_shift_hold_reference` (run 38)
+     - both levels
+     - the partition's ECO and views again (the same databases), the top from
+       its ECO stage on with the outputs held to the flat chip's shift hold,
+       sign-off (partition PASS with density judged at the top; top
+       OPEN on TM2.c), ``make measure`` (flat shift hold +0.007 ns)
+     - +0.07 / +0.02
+     - 0.00
+     - +0.05 / +0.04
+     - 0
+     - 0 / TM2.c open
+     - 816,025 / 358,785
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:

@@ -15,22 +15,18 @@ more SRAMs).
 **Release 1.0 is commit 6f2bdd4, signed off at both levels** from a clean
 clone ([runs/26](runs/26_release_1_0.rst)). Since then the hand-off has been
 made fit for chip integration and both levels have been filled for density
-([runs/27](runs/27_fill_and_handoff.rst)), and two faults of the register
-bridge have been mended in the top's RTL, which gave the top a new layout
-([runs/28](runs/28_bridge_layout.rst)). Run 37 built both levels from an
-empty `build/` at commit 3bdf554 (every layout input is as there) and ran
-sign-off on them with the density deck on. The partition's layout repeats release
-1.0's: its sign-off figures, wire length and cell area equal the recorded
-ones (sign-off's `record` check). Neither level is signed off. The
-partition is SIGNOFF OPEN, open only on TopMetal2's global density, which
-the chip owns (a `tool:` row in `signoff/pending`). The top is SIGNOFF FAIL
-on one item: its `lvs` takes a partition as clean only from a partition run
-that passed, and the partition's is OPEN for that density rule. Every other
-check of the top passed or is open on the same density rule, and its
-sign-off leaves out the kit's extra DRC rules for lack of memory. `make
-measure` fails on one listed miss, hold in shift over the flat chip at the
-rewrite request outputs. Release 1.1 has not been made.
-Figures below are from run 37 unless the row names another run.
+([runs/27](runs/27_fill_and_handoff.rst)), two faults of the register bridge
+have been mended in the top's RTL, which gave the top a new layout
+([runs/28](runs/28_bridge_layout.rst)), and the top's ECO stage now holds
+the rewrite request outputs to the flat chip's hold in shift
+([runs/29](runs/29_shift_hold_reference.rst)). Figures below are from run
+38 unless the row names another: the partition as built in run 37 (its
+databases and views the same files again), the top from its ECO stage on at
+commit ed2834e. The partition is SIGNOFF PASS, with the kit's density rules
+judged on the whole block in the top's sign-off. The top is SIGNOFF OPEN, open
+only on TopMetal2's global density, which the chip owns (a `tool:` row in
+`signoff/pending`), and its sign-off leaves out the kit's extra DRC rules
+for lack of memory. `make measure` passes. Release 1.1 has not been made.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit 6cf07fa. A later
 change needs a reason from a sign-off report, a review finding or a failing
@@ -45,29 +41,29 @@ is in [doc/specification.rst](doc/specification.rst).
 
 Setup at the slow corner, hold at the fast corner unless named.
 
-| target | specification | measured (run 37 unless named) | where |
+| target | specification | measured (run 38 unless named) | where |
 |---|---|---|---|
 | throughput, 16 tracks | at least 1.84 Gb/s | 1.8419 Gb/s over a fixed window of 16,384 cycles, 0 stall cycles | bench `+test=workload`, [runs/12](runs/12_throughput.rst) |
 | rewrite latency | at most 12 cycles | 10 cycles | bench, every uncontended set |
-| setup at 8.680 ns | met in every mode | partition +0.073 ns; top +0.116 ns (`rw_req_mask[12]`), +1.191 ns in `func_slow`, +2.898 ns in shift; flat chip with the filler +0.052 ns in `func_full` (inside a partition), +0.937 ns in `func_slow`, +2.896 ns in shift | sign-off `slack`, `make flat-timing` |
-| hold, every mode and corner | met | partition +0.050 ns; top +0.088 ns (+0.043 ns in shift); flat chip with the filler +0.064 ns in function, **-0.067 ns in shift** at 33 endpoints (`rw_req_mask[10]` worst; listed in `signoff/pending`) | same |
-| insertion delay | at most 5.1 ns, 3.3 ns planned | `clk_chan` 3.576 to 4.194 ns at the slow corner over the flat chip with the filler, 4.075 ns at most in shift | `make clock-limits` (`clocks.txt`) |
-| skew | 0.7 ns on `clk_chan`, 0.6 ns on `hclk` | `clk_chan` 0.617 ns slow and 0.422 ns fast over the flat chip with the filler; `hclk` 0.411 and 0.175 ns; in shift each tree keeps its spread (channel tree 0.617 ns, `hclk` tree 0.411 ns) | same, [integration](doc/integration.rst) |
-| rewrite output registers | at most 3.70 ns of insertion | 3.649 to 3.742 ns over the flat chip, **open**; their outputs meet the budget in function (+0.10 ns flat), and miss hold in shift over the flat chip (below) | `signoff/pending` |
+| setup at 8.680 ns | met in every mode | partition +0.073 ns; top +0.021 ns (`rw_req_tag[15]`), +1.191 ns in `func_slow`, +2.898 ns in shift; flat chip with the filler +0.005 ns in `func_full` (`rw_req_mask[9]`), +0.937 ns in `func_slow`, +2.896 ns in shift | sign-off `slack`, `make flat-timing` |
+| hold, every mode and corner | met | partition +0.050 ns; top +0.088 ns (+0.043 ns in shift); flat chip with the filler +0.064 ns in function, +0.007 ns in shift (`rw_req_mask[2]`; run 37: -0.067 ns) | same |
+| insertion delay | at most 5.1 ns, 3.3 ns planned | `clk_chan` 3.577 to 4.190 ns at the slow corner over the flat chip with the filler, 4.072 ns at most in shift | `make clock-limits` (`clocks.txt`) |
+| skew | 0.7 ns on `clk_chan`, 0.6 ns on `hclk` | `clk_chan` 0.614 ns slow and 0.420 ns fast over the flat chip with the filler; `hclk` 0.411 and 0.175 ns; in shift each tree keeps its spread (channel tree 0.614 ns, `hclk` tree 0.411 ns) | same, [integration](doc/integration.rst) |
+| rewrite output registers | at most 3.70 ns of insertion | 3.743 to 3.759 ns over the flat chip, **open**; their outputs meet the budget in function (+0.005 ns flat) and their hold in shift (+0.007 ns flat) | `signoff/pending` |
 | rate switch | within 8 `clk_slow` cycles, phases of at least 4.3 ns | shortest phase 4.336, 4.334 and 4.337 ns at the slow, typical and fast corners; longest switch 5.02 cycles | `make switch-sim-netlist` |
 | scan | 20 chains, every flop | 20 chains, 25,209 flops, each flushed (4 chains, 5,611 flops, in the partition alone) | `make scan-sim` |
 | IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.069% (0.83 mV) | sign-off `ir`, fed at the chip's strap crossings |
-| DRC, LVS | clean | with the filler and the density deck, 0 markers at both levels but TopMetal2's global density (TM2.c), which the chip owns; the top without the kit's extra rules, which do not fit the machine's memory there; LVS matched in the partition's sign-off and in 12 of 13 items of the top's, whose `inside/rww_quad` item is an error because the partition's sign-off is OPEN (`signoff/pending`) | sign-off |
-| density | the kit's rules, section 5 of the layout rules | partition: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6%; block: Activ 40.5%, GatPoly 15.6%, Metal1 to Metal5 42.1, 39.6, 37.5, 38.5 and 40.3%, TopMetal1 28.3%; TopMetal2 0%, left to the chip | sign-off `drc` density deck |
+| DRC, LVS | clean | 0 markers at both levels but TopMetal2's global density (TM2.c) on the whole filled block in the top's sign-off, which the chip owns (`signoff/pending`); the partition with the kit's extra rules, the top without them, as they do not fit the machine's memory there; LVS matched at both levels, the top taking the partition as clean from its passing run | sign-off |
+| density | the kit's rules, section 5 of the layout rules | block, partitions included: Activ 40.5%, GatPoly 15.6%, Metal1 to Metal5 42.1, 39.6, 37.5, 38.5 and 40.3%, TopMetal1 28.3%; TopMetal2 0%, left to the chip; the partition alone, in its run 37 sign-off: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6% | sign-off `drc` density deck of the top |
 | power | stated per mode | 205.1 mW (170.9 mA) in `func_full`, 137.0 mW in `func_slow`, 123.0 mW in shift at the typical corner, without the filler's capacitance; 251.8 mW in `func_full` at the fast corner | `make power-table`, [integration](doc/integration.rst) |
-| antenna | no miss | none in sign-off at either level; the stricter deck read 0 markers on the partition's GDS and on run 35's top, and has not run on run 37's top | sign-off, `scripts/check_antenna_strict.sh`, [runs/15](runs/15_antenna_strict.rst) |
+| antenna | no miss | none in sign-off at either level; the stricter deck read 0 markers on the partition's GDS and on run 35's top, and has not run on the tops of runs 37 and 38 | sign-off, `scripts/check_antenna_strict.sh`, [runs/15](runs/15_antenna_strict.rst) |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 40,603 cells at `OFFSETS` = 24 | synthesis |
 | outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1), 9,393,163 um2; partition 874.08 x 2218.86 um, 51.98% at the start, 73.4% final | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
 | channels between partitions | at most 30 um | 29.76 um | floorplan generator |
 | nothing on TopMetal2, keep-out empty to TopMetal1 | required | no TopMetal2 shape in either GDS; keep-out empty on 14 drawn layers | `make layout-checks` |
 | coverage | 90% of lines and branches | partition 100% and 99.5%, top 99.1% and 98.6% | sign-off `coverage`, also in CI |
 | mutants | 85% and 70% | partition 93.3% and 100%, top 96.7% and 90% | sign-off `mutants`, [verification](doc/verification.rst) |
-| hand-off views | every view, models within 25 ps | every view written; timing models within 25 ps of the layout at every port in 9 modes and corners; abstract check PASS with all 2,464 feed points on a supply pin and the `OVERLAP` outline; chip SDC within 0.4 ps of flat timing in every mode at both corners | `make handoff` |
+| hand-off views | every view, models within 25 ps | every view written; timing models within 25 ps of the layout at every port in 9 modes and corners; abstract check PASS with all 2,464 feed points on a supply pin and the `OVERLAP` outline; chip SDC within 0.2 ps of flat timing in every mode at both corners | `make handoff` |
 
 ## Status
 
@@ -97,9 +93,7 @@ Closed since, with the layout of run 37 ([runs/28](runs/28_bridge_layout.rst)):
   `+test=chan_reset`, seen to fail on the RTL before); the AHB side's held
   copy of a channel-register access has no reset, so a write that `hresetn`
   cuts lands whole or not at all (`scripts/check_crossing_sources.py`, seen
-  to fail with the reset put back). Both levels went through sign-off again
-  on that layout (partition OPEN, top FAIL on one `lvs` item, below), and
-  `make measure` ran on it (it fails on the flat shift-hold miss below).
+  to fail with the reset put back).
 - Checks that can fail: `make flat-timing` fails on a negative slack, and
   `make measure` fails where the flat chip's insertion delay is over 5.1 ns
   or a tree's spread is over its skew limit (each seen to fail on committed
@@ -110,47 +104,66 @@ Closed since, with the layout of run 37 ([runs/28](runs/28_bridge_layout.rst)):
 - The ECO stage closes the undo journal that a failed `repair_timing`
   leaves open, which crashed OpenROAD on run 37's top.
 
+Closed since, with the layout of run 38 ([runs/29](runs/29_shift_hold_reference.rst)):
+
+- Hold in shift over the flat chip at the rewrite request outputs: met,
+  +0.007 ns at `rw_req_mask[2]` over the flat chip with the filler (run 37:
+  -0.067 ns at 33 outputs). The top's ECO stage works out the chip's mean
+  `scan_clk` arrival from the layout (the top's registers, and the
+  partitions' registers below their pins by the latency and count that the
+  partition's abstract step writes), asks the outputs for the hold that
+  flat timing asks, and pads them on extracted timing, taking out clock
+  stages ahead of their clock gate one at a time, where it took out both
+  for two outputs' setup in run 37. The fixed 0.10 ns that
+  the stage asked for before (`ECO_OUTPUT_HOLD_EXTRA` in
+  `flow/scripts/eco.tcl`) is no longer in the tree; it runs at commit
+  6c13501, whose layout inputs are run 37's.
+- The partition's sign-off passes: the kit's density rules are judged on the
+  whole filled block in the top's sign-off, which holds the partition's GDS
+  as it stands, so the partition's own run no longer judges TopMetal2's
+  global density, which only the chip can meet. The top's `lvs` and
+  `levels` then take the partition as clean from its passing run (12 of 12
+  and 1 of 1 items), where run 37's top failed on `lvs`.
+- The interface states when `BRIDGE.chan_in_reset` reads 0 after a channel
+  reset that came while `hclk` was stopped (the sixth `hclk` edge after the
+  restart).
+
 Open:
 
-- Flat timing misses hold in `scan_shift` at the fast corner by 0.067 ns at
-  33 endpoints, the `rw_req_*` outputs worst, so `make measure` fails. Over
-  the flat chip the output budgets count from a mean `scan_clk` arrival
-  0.25 ns later than over the top's own registers, where the top's sign-off
-  meets them (+0.043 ns). Buffering the outputs would cost their `func_full`
-  setup at the top (+0.116 ns), so the output registers' clock arrival has to
-  move (row `flat_shift_hold`).
-- The top's sign-off fails `lvs` item `inside/rww_quad` ("nothing shows that
-  this macro is clean"), since the partition's sign-off is OPEN on TM2.c,
-  and sign-off reports it as an error, which the pending list cannot hold.
-  Ways out: give the partition's SPICE netlist as the macro's netlist, or
-  judge density at the top alone, where the whole filled block is seen; both
-  need new sign-off runs of both levels, not made in this session.
+- TopMetal2's global density (TM2.c) in the top's sign-off: the block
+  leaves TopMetal2 to the chip's straps and fill, and sign-off's density
+  deck cannot be told so (a `tool:` row in `signoff/pending`). Sign-off of
+  the top is therefore OPEN at best, not PASS, on the filled layout.
 - Release 1.1 has not been made: it needs `signoff run --release` at both
   levels from a clean clone, and the release bars allow nothing open, while
-  TopMetal2's density is open at both levels (below).
-- TopMetal2's global density (TM2.c) at both levels: the block leaves
-  TopMetal2 to the chip's straps and fill, and sign-off's density deck
-  cannot be told so (`tool:` rows in `signoff/pending`). Sign-off is
-  therefore OPEN, not PASS, on the filled layouts.
+  TopMetal2's density is open at the top.
 - Sign-off's extraction skips fill, so its timing has no filler (`tool:`
   row, retried on run 37's partition with the same result); `make
   flat-timing` with the filler stands in.
+- The rewrite request registers see `clk_chan` at 3.743 to 3.759 ns over the
+  flat chip at the slow corner, against 3.70 ns planned. Their outputs meet
+  the budget in function, +0.005 ns at `rw_req_mask[9]` over the flat chip
+  with the filler, and +0.021 ns at `rw_req_tag[15]` in the top's sign-off.
+- The partition's timing views take the extraction's nominal capacitance at
+  every corner, while sign-off scales it by 1.12 and 0.88; its fast view's
+  clock latency reads 0.04 ns later than with sign-off's capacitance (1.037
+  against 0.995 ns). The top's tree is balanced against the nominal figure;
+  flat timing, which reads each level's own parasitics, is the reference.
+  Found in this session, not mended (the views feed the top from its
+  synthesis on).
 - `hclk` may stop between transfers, but after a channel reset that came
   and went while it was stopped, a channel-register access in the first
   five `hclk` edges after the restart can end with an error although its
   write was done, and pass stale read data to the access after it (own
-  simulation). The integration notes forbid such an access; the design does
-  not prevent it.
-- The rewrite request registers see `clk_chan` at 3.649 to 3.742 ns over the
-  flat chip at the slow corner, against 3.70 ns planned. Their outputs meet
-  the budget in function (+0.10 ns over the flat chip with the filler).
+  simulation). The interface and the integration notes forbid such an
+  access; the design does not prevent it.
 - The top's sign-off leaves out the kit's extra DRC rules, two of whose decks
   need more memory than the machine has on the filled top (`tool:` row
   `top_extra_rules`); the partition's sign-off runs them.
 - Sign-off's `lef` check of the abstract cannot finish on this machine
   (`tool:` row: std::bad_alloc while flattening the top's layout, held to
   32, 40 and 44 GB of the machine's 47); `scripts/check_abstract.py`
-  stands in.
+  stands in. Not retried on run 38.
 - Not timed: the block at the kit's process limits of wire resistance and
   capacitance, which the 1.0 hand-off's SPEF used (-0.473 ns of setup on the
   layouts of e29afc8); sign-off times ±12% of capacitance.
