@@ -149,7 +149,7 @@ Open:
   clock latency reads 0.04 ns later than with sign-off's capacitance (1.037
   against 0.995 ns). The top's tree is balanced against the nominal figure;
   flat timing, which reads each level's own parasitics, is the reference.
-  Found in this session, not mended (the views feed the top from its
+  Found with run 38, not mended (the views feed the top from its
   synthesis on).
 - `hclk` may stop between transfers, but after a channel reset that came
   and went while it was stopped, a channel-register access in the first
