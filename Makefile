@@ -36,7 +36,7 @@ signoff:
 	$(MAKE) measure
 
 # The project's own measurements of the final layouts
-measure: clock-tables layout-checks flat-timing scan-sim switch-sim-netlist
+measure: clock-tables layout-checks antenna-strict flat-timing scan-sim switch-sim-netlist
 
 clock-tables:
 	@mkdir -p $(BUILD_DIR)/clock_table
@@ -46,6 +46,18 @@ clock-tables:
 	$(PYTHON) scripts/clock_table.py lysithea_rww $(TOP_RESULTS)/6_final.odb \
 	    $(TOP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(TOP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	    > $(BUILD_DIR)/clock_table/lysithea_rww.log
+
+# The stricter antenna deck on each level's filled GDS, the top with the
+# partitions merged (scripts/check_antenna_strict.sh)
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict antenna-strict-quad antenna-strict-top
+antenna-strict: antenna-strict-quad antenna-strict-top
+antenna-strict-quad:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/check_antenna_strict.sh $(QUAD_RESULTS)/6_filled.gds rww_quad \
+	    $(BUILD_DIR)/antenna_strict/rww_quad $(QUAD_RESULTS)/6_final.def
+antenna-strict-top:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/check_antenna_strict.sh $(TOP_RESULTS)/6_filled.gds lysithea_rww \
+	    $(BUILD_DIR)/antenna_strict/lysithea_rww $(TOP_RESULTS)/6_final.def $(QUAD_RESULTS)/6_final.def
 
 layout-checks:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(QUAD_RESULTS)/6_filled.gds rww_quad

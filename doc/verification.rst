@@ -231,6 +231,11 @@ Own checks
      - ``python3 flow/scripts/spef_opens.py SPEF EXPECTED``
      - sign-off's SPEF of run 27, where it named ``scan_clk`` as sign-off's
        parasitics check did; a file that is no SPEF
+   * - stricter antenna deck on the filled GDS of each level
+     - ``make antenna-strict`` (in ``make measure``;
+       ``scripts/check_antenna_strict.sh``)
+     - the final GDS of both levels of commit 6da1953 (58 markers on 6 gate
+       pins, ``runs/15_antenna_strict.rst``)
    * - antenna report reader (the ECO stage's)
      - ``antenna_gates`` in ``flow/scripts/eco.tcl``
      - a report with a garbled ratio line (run by hand with ``tclsh``, see

@@ -70,11 +70,11 @@ QUAD_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/rww_quad/route.mk
 QUAD_STAMP_cts = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,clock_spine.tcl post_cts.tcl clock_split.tcl clock_balance.tcl \
     corner_rc.tcl)
 QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl macro_diodes.tcl strip_routing.tcl route_balance.tcl clock_balance.tcl \
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,pin_diodes.tcl gate_diodes.tcl strip_routing.tcl route_balance.tcl clock_balance.tcl \
     corner_rc.tcl)
 QUAD_STAMP_route = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,antenna_margin.tcl)
 QUAD_STAMP_eco = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/eco.mk \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl spef_opens.py corner_rc.tcl)
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl gate_diodes.tcl spef_opens.py corner_rc.tcl)
 QUAD_STAMP_final = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 QUAD_STAMP_fill = $(addprefix $(PROJECT_DIR)/flow/scripts/,fill.py fill_keepout.tcl)
 
@@ -88,11 +88,11 @@ TOP_BACKEND = $(FLOW_COMMON) $(PROJECT_DIR)/flow/lysithea_rww/route.mk
 TOP_STAMP_cts = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,top_clock.tcl top_post_cts.tcl top_balance.tcl \
     clock_split.tcl clock_balance.tcl corner_rc.tcl) $(PROJECT_DIR)/flow/lysithea_rww/top_rc.tcl
 TOP_STAMP_grt = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,pre_grt.tcl post_grt.tcl top_rc.tcl) \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,load_diodes.tcl macro_diodes.tcl pin_diodes.tcl route_balance.tcl clock_balance.tcl \
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,gate_diodes.tcl block_pin_diodes.tcl pin_diodes.tcl route_balance.tcl clock_balance.tcl \
     top_balance.tcl corner_rc.tcl)
 TOP_STAMP_route = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
 TOP_STAMP_eco = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,eco.mk top_rc.tcl) \
-    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl eco_chip_hold.tcl spef_opens.py corner_rc.tcl) \
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl eco_chip_hold.tcl gate_diodes.tcl spef_opens.py corner_rc.tcl) \
     $(QUAD_VIEWS)/rww_quad_latency_signoff_fast.txt $(QUAD_VIEWS)/rww_quad_registers.txt
 TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
 TOP_STAMP_fill = $(addprefix $(PROJECT_DIR)/flow/scripts/,fill.py fill_keepout.tcl)

@@ -143,3 +143,14 @@ top_grt_estimate
 balance_report "global routes, after the second repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# Diodes beside the gates that the second repair put on the nets from
+# outside, and beside the partition inputs whose nets it changed
+# (flow/scripts/gate_diodes.tcl, flow/scripts/block_pin_diodes.tcl)
+source [file join $::top_scripts block_pin_diodes.tcl]
+global_route -start_incremental
+gate_diodes
+block_pin_diodes
+global_connect
+detailed_placement
+global_route -end_incremental

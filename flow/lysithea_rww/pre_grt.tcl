@@ -9,6 +9,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 source [file join [file dirname [file normalize [info script]]] top_rc.tcl]
 
 set scripts [file join [file dirname [file normalize [info script]]] .. scripts]
-source [file join $scripts load_diodes.tcl]
-source [file join $scripts macro_diodes.tcl]
 source [file join $scripts pin_diodes.tcl]
+source [file join $scripts gate_diodes.tcl]
+gate_diodes halo
+source [file join $scripts block_pin_diodes.tcl]
+block_pin_diodes
+global_connect
+detailed_placement
+check_placement -verbose

@@ -25,6 +25,7 @@
 # ECO_REPORT (a short text file that a record may quote).
 
 set scripts [file dirname [file normalize [info script]]]
+source [file join $scripts gate_diodes.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -310,8 +311,14 @@ proc snapshot {} {
 }
 
 # Legalise the changed cells with every other one held, and take up the
-# wires of every net that touches a changed or moved cell
+# wires of every net that touches a changed or moved cell. A buffer that the
+# round put behind an input port or ahead of an SRAM pin first gets its
+# diode (flow/scripts/gate_diodes.tcl).
 proc legalise_and_route {before} {
+    set diodes [gate_diodes]
+    if {$diodes > 0} {
+        note "  $diodes diodes beside gates new on nets from outside"
+    }
     set changed {}
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] isFiller]} {

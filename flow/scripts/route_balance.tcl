@@ -109,3 +109,12 @@ estimate_parasitics -global_routing
 balance_report "global routes, after repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# Diodes beside the gates that the repair put on the nets from outside
+# (hold buffers behind an input port or ahead of an SRAM pin)
+source [file join [file dirname [file normalize [info script]]] gate_diodes.tcl]
+global_route -start_incremental
+gate_diodes
+global_connect
+detailed_placement
+global_route -end_incremental
