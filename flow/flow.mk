@@ -75,7 +75,7 @@ QUAD_STAMP_grt = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/pre_grt.tcl \
 QUAD_STAMP_route = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,antenna_margin.tcl)
 QUAD_STAMP_eco = $(QUAD_BACKEND) $(PROJECT_DIR)/flow/rww_quad/eco.mk \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl gate_diodes.tcl spef_opens.py corner_rc.tcl)
-QUAD_STAMP_final = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
+QUAD_STAMP_final = $(QUAD_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl halo_fill.tcl gate_diodes.tcl)
 QUAD_STAMP_fill = $(addprefix $(PROJECT_DIR)/flow/scripts/,fill.py fill_keepout.tcl)
 
 $(TOP_WORK)/stamps/%: FORCE
@@ -94,7 +94,7 @@ TOP_STAMP_route = $(TOP_BACKEND) $(PROJECT_DIR)/flow/scripts/antenna_margin.tcl
 TOP_STAMP_eco = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/lysithea_rww/,eco.mk top_rc.tcl) \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,eco.tcl eco_chip_hold.tcl gate_diodes.tcl spef_opens.py corner_rc.tcl) \
     $(QUAD_VIEWS)/rww_quad_latency_signoff_fast.txt $(QUAD_VIEWS)/rww_quad_registers.txt
-TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl)
+TOP_STAMP_final = $(TOP_BACKEND) $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_final.tcl held_supplies.tcl port_nets.tcl halo_fill.tcl gate_diodes.tcl)
 TOP_STAMP_fill = $(addprefix $(PROJECT_DIR)/flow/scripts/,fill.py fill_keepout.tcl)
 
 # Partition
