@@ -341,6 +341,18 @@ area after placement or routing, without the macros.
      - 0
      - 0 / TM2.c open
      - 816,025 / 358,785
+   * - :doc:`30_antenna_diodes` (run 39)
+     - both levels
+     - rebuilt from empty with diodes beside every gate behind a hardened
+       edge or an SRAM pin, and filler between the halo diodes; partition
+       sign-off (before the filler) FAIL on NW.b only; final layouts not
+       signed off
+     - +0.28 / +0.18 (ECO stage)
+     -
+     - +0.05 / +0.06 (ECO stage)
+     - 0
+     - NW.b 8 / not run
+     -
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:

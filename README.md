@@ -56,7 +56,7 @@ Setup at the slow corner, hold at the fast corner unless named.
 | DRC, LVS | clean | 0 markers at both levels but TopMetal2's global density (TM2.c) on the whole filled block in the top's sign-off, which the chip owns (`signoff/pending`); the partition with the kit's extra rules, the top without them, as they do not fit the machine's memory there; LVS matched at both levels, the top taking the partition as clean from its passing run | sign-off |
 | density | the kit's rules, section 5 of the layout rules | block, partitions included: Activ 40.5%, GatPoly 15.6%, Metal1 to Metal5 42.1, 39.6, 37.5, 38.5 and 40.3%, TopMetal1 28.3%; TopMetal2 0%, left to the chip; the partition alone, in its run 37 sign-off: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6% | sign-off `drc` density deck of the top |
 | power | stated per mode | 205.1 mW (170.9 mA) in `func_full`, 137.0 mW in `func_slow`, 123.0 mW in shift at the typical corner, without the filler's capacitance; 251.8 mW in `func_full` at the fast corner | `make power-table`, [integration](doc/integration.rst) |
-| antenna | no miss | none in sign-off at either level; the stricter deck read 0 markers on the partition's GDS and on run 35's top, and has not run on the tops of runs 37 and 38 | sign-off, `scripts/check_antenna_strict.sh`, [runs/15](runs/15_antenna_strict.rst) |
+| antenna | no miss | none in sign-off at either level (run 38); the stricter deck on run 39 (diodes beside every gate behind a partition edge or an SRAM pin): no marker across the partition's edge or at an SRAM pin (commit 6d2fe50's top had `u_quad3/cfg_drop_th[8]` at 320), **3 gate pins over 200, listed misses**: two strip repeaters in the partition at 200.5 and 200.1, one top gate at 200.4 | `make antenna-strict`, [runs/30](runs/30_antenna_diodes.rst) |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 40,603 cells at `OFFSETS` = 24 | synthesis |
 | outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1), 9,393,163 um2; partition 874.08 x 2218.86 um, 51.98% at the start, 73.4% final | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
 | channels between partitions | at most 30 um | 29.76 um | floorplan generator |
@@ -129,6 +129,17 @@ Closed since, with the layout of run 38 ([runs/29](runs/29_shift_hold_reference.
   restart).
 
 Open:
+
+- Run 39 ([runs/30](runs/30_antenna_diodes.rst), commits c8f8796 and the
+  halo filler after it): both levels rebuilt with antenna diodes beside
+  every gate that a route from outside a level reaches. The stricter
+  antenna deck reads no marker across the partition's edge; three gate
+  pins inside one level each stand at 200.1 to 200.5 against 200 (listed
+  misses). The partition's sign-off on that layout failed `drc` on NW.b
+  (halo diodes one site apart), mended by filler in the final step; the
+  final layouts of both levels with it have not been signed off, measured
+  or handed off. Until they are, the signed-off layouts are run 38's
+  (commit ed2834e), which the current flow no longer builds.
 
 - TopMetal2's global density (TM2.c) in the top's sign-off: the block
   leaves TopMetal2 to the chip's straps and fill, and sign-off's density
