@@ -14,9 +14,11 @@
 # and the partition's latency and register count from its abstract step
 # (ECO_CHIP_*). That session's hold repair keeps 0.02 ns of setup, so that
 # the padding does not cost the outputs' setup in function, and leaves
-# 0.02 ns of hold on the padded outputs. Setup is repaired to 0.02 ns.
+# 0.02 ns of hold on the padded outputs. Setup is repaired to 0.02 ns. The
+# antenna rule is checked 5% under the kit's cumulative ratio, as in the
+# partition (flow/scripts/eco.tcl).
 TOP_ECO_MODES = scan_shift flow
-TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=0.05 ECO_HOLD_SETUP_MARGIN=0.02 ECO_ANTENNA_TARGET=0.8 ECO_ROUNDS=3 \
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=0.05 ECO_HOLD_SETUP_MARGIN=0.02 ECO_ANTENNA_TARGET=0.8 ECO_ANTENNA_MARGIN=0.05 ECO_ROUNDS=3 \
     ECO_CHIP_BLOCK=rww_quad ECO_CHIP_BLOCK_PIN=clk ECO_CHIP_BLOCK_LATENCY=$(QUAD_VIEWS)/rww_quad_latency_signoff_fast.txt \
     ECO_CHIP_BLOCK_REGISTERS=$(QUAD_VIEWS)/rww_quad_registers.txt ECO_CHIP_HOLD_MODES=flow ECO_CHIP_HOLD_CLOCK=clk_chan \
     ECO_CHIP_HOLD_CORNER=fast ECO_CHIP_HOLD_PORTS='rw_req_*' ECO_CHIP_HOLD_MARGIN=0.01 \

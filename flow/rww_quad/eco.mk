@@ -6,5 +6,7 @@
 # over the antenna ratio. Setup is repaired to a 0.05 ns margin and hold
 # only below 0.02 ns (run 20 held +0.050 ns), so that the stage changes few
 # cells. A gate over the antenna ratio takes the drive of its family whose
-# gate area brings it under 0.8 of the ratio.
-QUAD_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 ECO_ANTENNA_TARGET=0.8 ECO_ROUNDS=3
+# gate area brings it under 0.8 of the ratio. The antenna rule is checked
+# 5% under the kit's cumulative ratio, whose gates in the last 5% the
+# stricter antenna deck can read over it (flow/scripts/eco.tcl).
+QUAD_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 ECO_ANTENNA_TARGET=0.8 ECO_ANTENNA_MARGIN=0.05 ECO_ROUNDS=3

@@ -6,10 +6,13 @@
 # and fast corners at 1.12 and 0.88 times the capacitance, as sign-off's SPEF
 # files give C_UNIT), and mends what that extraction shows and the global
 # routes did not:
-#   - gate pins over the antenna ratio: the gate's cell is sized up within its
-#     family until its gate area brings the ratio under ECO_ANTENNA_TARGET of
-#     the rule (a strip repeater reached only by a long strip wire, whose
-#     diode the router joins above the layer that breaks the rule);
+#   - gate pins over the antenna ratio, whose cumulative rule is lowered by
+#     ECO_ANTENNA_MARGIN for the session: the gate's cell is sized up within
+#     its family until its gate area brings the ratio under
+#     ECO_ANTENNA_TARGET of the lowered rule (a strip repeater reached only
+#     by a long strip wire, whose diode the router joins above the layer
+#     that breaks the rule), and the flow's diode repair takes the gates
+#     that have no larger drive;
 #   - setup below ECO_SETUP_MARGIN: repair_timing on the extracted
 #     parasitics, with the strip repeaters and the clock tree kept;
 #   - hold below ECO_HOLD_MARGIN: repair_timing.
@@ -84,7 +87,7 @@ proc eco_extract {tag} {
     set raw [file join $::work $tag.spef]
     set script [file join $::work extract_$tag.tcl]
     file delete $raw
-    write_db $copy_db
+    write_db_kit_rule $copy_db
     set handle [open $script w]
     puts $handle "read_db {$copy_db}"
     puts $handle "define_process_corner -ext_model_index 0 X"
@@ -195,6 +198,50 @@ foreach lef [concat $::env(SC_LEF)] {
 if {[dict size $gate_area] < 50} {
     error "eco: read antenna gate areas of only [dict size $gate_area] masters from $::env(SC_LEF)"
 }
+
+# The cumulative antenna rule with a margin
+# The kit's metal layers carry only a cumulative rule (CAR 200, no partial
+# ratio), and repair_antennas' -ratio_margin scales only the partial ratios,
+# so that its margin reaches the vias' partial rule alone. check_antennas
+# also leaves out the gate cell's own Metal1, and the stricter antenna deck
+# (scripts/check_antenna_strict.sh) read three gate pins of run 39 at 200.1
+# to 200.5 that check_antennas read at 199.5 to 199.8. The session checks,
+# sizes and repairs against the metal layers' cumulative ratio lowered by
+# ECO_ANTENNA_MARGIN (a fraction), and gives the database the kit's rule
+# back whenever it writes it.
+set antenna_margin [env_or ECO_ANTENNA_MARGIN 0.05]
+if {![string is double -strict $antenna_margin] || $antenna_margin < 0.0 || $antenna_margin >= 0.5} {
+    error "eco: ECO_ANTENNA_MARGIN of '$antenna_margin' is not a fraction under 0.5"
+}
+set kit_car {}
+set car_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule] && [[$layer getDefaultAntennaRule] getCAR] > 0.0} {
+        set car [[$layer getDefaultAntennaRule] getCAR]
+        lappend kit_car [$layer getDefaultAntennaRule] $car
+        lappend car_layers [format "%s %.1f" [$layer getName] [expr {$car * (1.0 - $antenna_margin)}]]
+    }
+}
+if {[llength $kit_car] == 0} {
+    error "eco: the technology has no cumulative antenna rule to lower"
+}
+proc antenna_rule {which} {
+    foreach {rule car} $::kit_car {
+        if {$which eq "kit"} {
+            $rule setCAR $car
+        } else {
+            $rule setCAR [expr {$car * (1.0 - $::antenna_margin)}]
+        }
+    }
+}
+proc write_db_kit_rule {path} {
+    antenna_rule kit
+    write_db $path
+    antenna_rule margin
+}
+antenna_rule margin
+note [format "antenna: cumulative ratio checked %.0f%% under the kit's: %s" [expr {100.0 * $antenna_margin}] \
+    [join $car_layers ", "]]
 
 # Gate pins over the ratio, from check_antennas' report: the largest ratio
 # over its requirement on any layer, by instance and pin
@@ -617,5 +664,5 @@ if {![design_is_routed]} {
 set handle [open $::env(ECO_REPORT) w]
 puts $handle [join $report_lines "\n"]
 close $handle
-write_db $::env(ECO_OUTPUT)
+write_db_kit_rule $::env(ECO_OUTPUT)
 puts "eco: wrote $::env(ECO_OUTPUT)"
