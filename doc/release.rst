@@ -210,10 +210,16 @@ sign-off again in run 37 (``runs/28_bridge_layout.rst``). On that layout flat
 timing missed hold in shift at the rewrite request outputs, which the top's
 ECO stage now meets against the flat chip's mean clock arrival; run 38 laid
 the top out again from its ECO stage on (``runs/29_shift_hold_reference.rst``):
-the partition is SIGNOFF PASS, and the top SIGNOFF OPEN on TopMetal2's global density alone. The
-partition's layout repeats release 1.0's (the same sign-off figures, wire
-length and cell area). These changes are meant for release 1.1, which has
-not been made yet.
+the partition is SIGNOFF PASS, and the top SIGNOFF OPEN on TopMetal2's global density alone.
+A stricter antenna deck then found a gate behind the partition's edge over
+the antenna ratio in the top's GDS, which sign-off does not see; both levels
+now have a diode beside every gate that a route from outside reaches, were
+built anew from an empty ``build/`` in run 39 (``runs/30_antenna_diodes.rst``),
+and were laid out again from the partition's ECO stage on in run 40
+(``runs/31_antenna_margin.rst``): the partition is SIGNOFF PASS, and the top
+TOP_RELEASE_VERDICT. On run 40's layouts the flat chip's ``clk_chan`` skew is
+0.768 ns at the slow corner, over its 0.7 ns limit, which is open. These
+changes are meant for release 1.1, which has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +304,12 @@ not been made yet.
        stop, and eleven other cases.
      - They were false or silent there.
      - own simulations of each figure (listed in the commit)
+   * - A diode beside each gate that a route from outside a level reaches
+       (an input port's net, a partition's output, an SRAM input, a
+       partition input pin), filler between the SRAM pin diodes, and the
+       ECO stage's antenna check 5% under the kit's cumulative ratio.
+     - The top's GDS of commit 6d2fe50 had ``u_quad3/cfg_drop_th[8]`` at
+       320 against 200 on Metal4, counting the metal and gates inside the
+       partition, which sign-off's antenna check does not see.
+     - ``make antenna-strict``: no marker on either level's filled GDS
+       (run 40)

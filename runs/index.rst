@@ -353,6 +353,18 @@ area after placement or routing, without the macros.
      - 0
      - NW.b 8 / not run
      -
+   * - :doc:`31_antenna_margin` (run 40)
+     - both levels
+     - partition from its ECO stage, top from synthesis, with the antenna
+       rule checked 5% under the kit's in the ECO stage; partition SIGNOFF
+       PASS, top SIGNOFF OPEN on TM2.c alone; stricter antenna deck clean
+       at both levels; flat ``clk_chan`` skew 0.768 ns over its 0.7 ns
+     - +0.21 / +0.13
+     - 0.00
+     - +0.05 / +0.07
+     - 0
+     - 0 / TM2.c open
+     - 817,962 / 370,384
 
 Records of measurements and checks on those layouts, with no layout run of
 their own:

@@ -19,14 +19,20 @@ made fit for chip integration and both levels have been filled for density
 have been mended in the top's RTL, which gave the top a new layout
 ([runs/28](runs/28_bridge_layout.rst)), and the top's ECO stage now holds
 the rewrite request outputs to the flat chip's hold in shift
-([runs/29](runs/29_shift_hold_reference.rst)). Figures below are from run
-38 unless the row names another: the partition as built in run 37 (its
-databases and views the same files again), the top from its ECO stage on at
-commit ed2834e. The partition is SIGNOFF PASS, with the kit's density rules
+([runs/29](runs/29_shift_hold_reference.rst)), and every gate that a route
+from outside a level reaches now has an antenna diode beside it
+([runs/30](runs/30_antenna_diodes.rst), [runs/31](runs/31_antenna_margin.rst)).
+Figures below are from run 40 unless the row names another: both levels laid
+out at commit d6e6fc9, the partition from its ECO stage on (on the routed
+database of run 39, which built it from an empty `build/`), the top from its
+synthesis on. The partition is SIGNOFF PASS, with the kit's density rules
 judged on the whole block in the top's sign-off. The top is SIGNOFF OPEN, open
 only on TopMetal2's global density, which the chip owns (a `tool:` row in
 `signoff/pending`), and its sign-off leaves out the kit's extra DRC rules
-for lack of memory. `make measure` passes. Release 1.1 has not been made.
+for lack of memory.
+`make measure` fails on one check: `clk_chan` spreads 0.768 ns over the flat
+chip at the slow corner, against its 0.7 ns skew limit (listed in
+`signoff/pending`). Release 1.1 has not been made.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit 6cf07fa. A later
 change needs a reason from a sign-off report, a review finding or a failing
@@ -41,29 +47,29 @@ is in [doc/specification.rst](doc/specification.rst).
 
 Setup at the slow corner, hold at the fast corner unless named.
 
-| target | specification | measured (run 38 unless named) | where |
+| target | specification | measured (run 40 unless named) | where |
 |---|---|---|---|
 | throughput, 16 tracks | at least 1.84 Gb/s | 1.8419 Gb/s over a fixed window of 16,384 cycles, 0 stall cycles | bench `+test=workload`, [runs/12](runs/12_throughput.rst) |
 | rewrite latency | at most 12 cycles | 10 cycles | bench, every uncontended set |
-| setup at 8.680 ns | met in every mode | partition +0.073 ns; top +0.021 ns (`rw_req_tag[15]`), +1.191 ns in `func_slow`, +2.898 ns in shift; flat chip with the filler +0.005 ns in `func_full` (`rw_req_mask[9]`), +0.937 ns in `func_slow`, +2.896 ns in shift | sign-off `slack`, `make flat-timing` |
-| hold, every mode and corner | met | partition +0.050 ns; top +0.088 ns (+0.043 ns in shift); flat chip with the filler +0.064 ns in function, +0.007 ns in shift (`rw_req_mask[2]`; run 37: -0.067 ns) | same |
-| insertion delay | at most 5.1 ns, 3.3 ns planned | `clk_chan` 3.577 to 4.190 ns at the slow corner over the flat chip with the filler, 4.072 ns at most in shift | `make clock-limits` (`clocks.txt`) |
-| skew | 0.7 ns on `clk_chan`, 0.6 ns on `hclk` | `clk_chan` 0.614 ns slow and 0.420 ns fast over the flat chip with the filler; `hclk` 0.411 and 0.175 ns; in shift each tree keeps its spread (channel tree 0.614 ns, `hclk` tree 0.411 ns) | same, [integration](doc/integration.rst) |
-| rewrite output registers | at most 3.70 ns of insertion | 3.743 to 3.759 ns over the flat chip, **open**; their outputs meet the budget in function (+0.005 ns flat) and their hold in shift (+0.007 ns flat) | `signoff/pending` |
-| rate switch | within 8 `clk_slow` cycles, phases of at least 4.3 ns | shortest phase 4.336, 4.334 and 4.337 ns at the slow, typical and fast corners; longest switch 5.02 cycles | `make switch-sim-netlist` |
+| setup at 8.680 ns | met in every mode | partition +0.211 ns; top +0.133 ns (`u_mapper/report_count[79]`), +1.226 ns in `func_slow`, +2.946 ns in shift; flat chip with the filler +0.119 ns in `func_full` (`rw_req_mask[13]`), +1.113 ns in `func_slow`, +2.946 ns in shift | sign-off `slack`, `make flat-timing` |
+| hold, every mode and corner | met | partition +0.045 ns; top +0.065 ns (+0.066 ns in shift); flat chip with the filler +0.055 ns in function, +0.005 ns in shift (`rw_req_mask[2]`) | same |
+| insertion delay | at most 5.1 ns, 3.3 ns planned | `clk_chan` 3.449 to 4.217 ns at the slow corner over the flat chip with the filler, 4.055 ns at most in shift | `make clock-limits` (`clocks.txt`) |
+| skew | 0.7 ns on `clk_chan`, 0.6 ns on `hclk` | **`clk_chan` 0.768 ns at the slow corner over the flat chip with the filler, over its limit, open** (the top's registers at 3.449 to 3.742 ns, the partitions' at 3.665 to 4.217 ns); 0.468 ns at the fast corner; `hclk` 0.444 and 0.198 ns; in shift each tree keeps its spread (channel tree 0.768 ns, `hclk` tree 0.444 ns) | same, [integration](doc/integration.rst), `signoff/pending` |
+| rewrite output registers | at most 3.70 ns of insertion | 3.613 to 3.623 ns over the flat chip at the slow corner (a session of `scripts/flat_timing.tcl` that wrote each register's arrival); their outputs meet the budget in function (+0.119 ns flat) and their hold in shift (+0.005 ns flat) | [runs/31](runs/31_antenna_margin.rst) |
+| rate switch | within 8 `clk_slow` cycles, phases of at least 4.3 ns | shortest phase 4.332, 4.337 and 4.338 ns at the slow, typical and fast corners; longest switch 5.02 cycles | `make switch-sim-netlist` |
 | scan | 20 chains, every flop | 20 chains, 25,209 flops, each flushed (4 chains, 5,611 flops, in the partition alone) | `make scan-sim` |
-| IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.069% (0.83 mV) | sign-off `ir`, fed at the chip's strap crossings |
+| IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.066% (0.79 mV) | sign-off `ir`, fed at the chip's strap crossings |
 | DRC, LVS | clean | 0 markers at both levels but TopMetal2's global density (TM2.c) on the whole filled block in the top's sign-off, which the chip owns (`signoff/pending`); the partition with the kit's extra rules, the top without them, as they do not fit the machine's memory there; LVS matched at both levels, the top taking the partition as clean from its passing run | sign-off |
-| density | the kit's rules, section 5 of the layout rules | block, partitions included: Activ 40.5%, GatPoly 15.6%, Metal1 to Metal5 42.1, 39.6, 37.5, 38.5 and 40.3%, TopMetal1 28.3%; TopMetal2 0%, left to the chip; the partition alone, in its run 37 sign-off: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6% | sign-off `drc` density deck of the top |
-| power | stated per mode | 205.1 mW (170.9 mA) in `func_full`, 137.0 mW in `func_slow`, 123.0 mW in shift at the typical corner, without the filler's capacitance; 251.8 mW in `func_full` at the fast corner | `make power-table`, [integration](doc/integration.rst) |
-| antenna | no miss | none in sign-off at either level (run 38); the stricter deck on run 39 (diodes beside every gate behind a partition edge or an SRAM pin): no marker across the partition's edge or at an SRAM pin (commit 6d2fe50's top had `u_quad3/cfg_drop_th[8]` at 320), **3 gate pins over 200, listed misses**: two strip repeaters in the partition at 200.5 and 200.1, one top gate at 200.4 | `make antenna-strict`, [runs/30](runs/30_antenna_diodes.rst) |
+| density | the kit's rules, section 5 of the layout rules | block, partitions included: Activ 40.5%, GatPoly 15.7%, Metal1 to Metal5 42.1, 39.4, 37.6, 38.5 and 40.5%, TopMetal1 28.3%; TopMetal2 0%, left to the chip; the partition alone, in its run 37 sign-off: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6% | sign-off `drc` density deck of the top |
+| power | stated per mode | run 38, not yet measured on run 40: 205.1 mW (170.9 mA) in `func_full`, 137.0 mW in `func_slow`, 123.0 mW in shift at the typical corner, without the filler's capacitance; 251.8 mW in `func_full` at the fast corner | `make power-table`, [integration](doc/integration.rst) |
+| antenna | no miss | none in sign-off at either level; the stricter antenna deck, which counts a diode or driver only from the metal that joins it, reads no marker on either level's filled GDS, the top with the partitions merged (commit 6d2fe50's top had `u_quad3/cfg_drop_th[8]` at 320, run 39 three gate pins at 200.1 to 200.5) | sign-off `antenna`, `make antenna-strict`, [runs/31](runs/31_antenna_margin.rst) |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 40,603 cells at `OFFSETS` = 24 | synthesis |
-| outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1), 9,393,163 um2; partition 874.08 x 2218.86 um, 51.98% at the start, 73.4% final | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
+| outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1), 9,393,163 um2; partition 874.08 x 2218.86 um, 51.98% at the start, 73.5% final | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
 | channels between partitions | at most 30 um | 29.76 um | floorplan generator |
 | nothing on TopMetal2, keep-out empty to TopMetal1 | required | no TopMetal2 shape in either GDS; keep-out empty on 14 drawn layers | `make layout-checks` |
 | coverage | 90% of lines and branches | partition 100% and 99.5%, top 99.1% and 98.6% | sign-off `coverage`, also in CI |
 | mutants | 85% and 70% | partition 93.3% and 100%, top 96.7% and 90% | sign-off `mutants`, [verification](doc/verification.rst) |
-| hand-off views | every view, models within 25 ps | every view written; timing models within 25 ps of the layout at every port in 9 modes and corners; abstract check PASS with all 2,464 feed points on a supply pin and the `OVERLAP` outline; chip SDC within 0.2 ps of flat timing in every mode at both corners | `make handoff` |
+| hand-off views | every view, models within 25 ps | run 38, not yet measured on run 40: every view written; timing models within 25 ps of the layout at every port in 9 modes and corners; abstract check PASS with all 2,464 feed points on a supply pin and the `OVERLAP` outline; chip SDC within 0.2 ps of flat timing in every mode at both corners | `make handoff` |
 
 ## Status
 
@@ -128,18 +134,41 @@ Closed since, with the layout of run 38 ([runs/29](runs/29_shift_hold_reference.
   reset that came while `hclk` was stopped (the sixth `hclk` edge after the
   restart).
 
+Closed since, with the layouts of run 40 ([runs/30](runs/30_antenna_diodes.rst),
+[runs/31](runs/31_antenna_margin.rst)):
+
+- Antenna faults that sign-off does not see, behind a partition's edge or an
+  SRAM pin (commit 6d2fe50's top had `u_quad3/cfg_drop_th[8]` at 320 on
+  Metal4 against 200): an `sg13g2_antennanp` stands beside each cell input
+  on an input port's net, each cell input that a partition drives, each SRAM
+  input that logic drives (in the SRAM's halo, with filler between the
+  diodes) and each partition input pin at the top
+  (`flow/scripts/gate_diodes.tcl`, `block_pin_diodes.tcl`, `halo_fill.tcl`).
+  The ECO stage checks the antenna rule 5% under the kit's cumulative ratio,
+  which `repair_antennas`' margin does not reach, and so mended the three
+  gate pins that run 39 left at 200.1 to 200.5. The stricter antenna deck
+  reads no marker on either level's filled GDS (`make antenna-strict`).
+- The rewrite request registers see `clk_chan` at 3.613 to 3.623 ns over the
+  flat chip at the slow corner, within the 3.70 ns planned (run 38: 3.743 to
+  3.759 ns).
+
 Open:
 
-- Run 39 ([runs/30](runs/30_antenna_diodes.rst), commits c8f8796 and the
-  halo filler after it): both levels rebuilt with antenna diodes beside
-  every gate that a route from outside a level reaches. The stricter
-  antenna deck reads no marker across the partition's edge; three gate
-  pins inside one level each stand at 200.1 to 200.5 against 200 (listed
-  misses). The partition's sign-off on that layout failed `drc` on NW.b
-  (halo diodes one site apart), mended by filler in the final step; the
-  final layouts of both levels with it have not been signed off, measured
-  or handed off. Until they are, the signed-off layouts are run 38's
-  (commit ed2834e), which the current flow no longer builds.
+- Skew over the flat chip: `clk_chan` spreads 0.768 ns at the slow corner
+  with the filler, against 0.7 ns (run 38: 0.614 ns), so `make measure`
+  fails on `make clock-limits`. The top's registers see `clk_chan` at 3.449
+  to 3.742 ns and the partitions' at 3.665 to 4.217 ns; the partition's own
+  spread is 0.422 ns (run 38: 0.336 ns). The partition's tree is the one of
+  run 39, built from an empty `build/`, and the top was built on its views
+  from synthesis on; neither tree was measured in run 39. Not mended
+  (`signoff/pending`).
+- Repeated diodes: `gate_diodes.tcl` and `block_pin_diodes.tcl` leave each
+  diode at its gate or pin for the legaliser, which in full rows puts many
+  of them beyond the distance that a later call takes as cover, so each
+  later call adds another diode on the same nets (run 40: 82 in the
+  partition's ECO round, 306 partition-pin diodes at the top after the
+  global-route repair, 21 to 25 in each of the top's ECO rounds). The
+  stricter deck reads no marker, but the extra diodes add load and wire.
 
 - TopMetal2's global density (TM2.c) in the top's sign-off: the block
   leaves TopMetal2 to the chip's straps and fill, and sign-off's density
@@ -151,17 +180,13 @@ Open:
 - Sign-off's extraction skips fill, so its timing has no filler (`tool:`
   row, retried on run 37's partition with the same result); `make
   flat-timing` with the filler stands in.
-- The rewrite request registers see `clk_chan` at 3.743 to 3.759 ns over the
-  flat chip at the slow corner, against 3.70 ns planned. Their outputs meet
-  the budget in function, +0.005 ns at `rw_req_mask[9]` over the flat chip
-  with the filler, and +0.021 ns at `rw_req_tag[15]` in the top's sign-off.
 - The partition's timing views take the extraction's nominal capacitance at
   every corner, while sign-off scales it by 1.12 and 0.88; its fast view's
   clock latency reads 0.04 ns later than with sign-off's capacitance (1.037
   against 0.995 ns). The top's tree is balanced against the nominal figure;
   flat timing, which reads each level's own parasitics, is the reference.
-  Found with run 38, not mended (the views feed the top from its
-  synthesis on).
+  Found with run 38 (the figures are run 38's), not mended (the views
+  feed the top from its synthesis on).
 - `hclk` may stop between transfers, but after a channel reset that came
   and went while it was stopped, a channel-register access in the first
   five `hclk` edges after the restart can end with an error although its
