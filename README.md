@@ -61,7 +61,7 @@ Setup at the slow corner, hold at the fast corner unless named.
 | IR drop | 1.5% a level | partition 0.102% (1.23 mV), top 0.066% (0.79 mV) | sign-off `ir`, fed at the chip's strap crossings |
 | DRC, LVS | clean | 0 markers at both levels but TopMetal2's global density (TM2.c) on the whole filled block in the top's sign-off, which the chip owns (`signoff/pending`); the partition with the kit's extra rules, the top without them, as they do not fit the machine's memory there; LVS matched at both levels, the top taking the partition as clean from its passing run | sign-off |
 | density | the kit's rules, section 5 of the layout rules | block, partitions included: Activ 40.5%, GatPoly 15.7%, Metal1 to Metal5 42.1, 39.4, 37.6, 38.5 and 40.5%, TopMetal1 28.3%; TopMetal2 0%, left to the chip; the partition alone, in its run 37 sign-off: Activ 41.3%, GatPoly 15.9%, Metal1 to Metal5 41.2, 36.7, 36.2, 36.7 and 41.2%, TopMetal1 29.6% | sign-off `drc` density deck of the top |
-| power | stated per mode | run 38, not yet measured on run 40: 205.1 mW (170.9 mA) in `func_full`, 137.0 mW in `func_slow`, 123.0 mW in shift at the typical corner, without the filler's capacitance; 251.8 mW in `func_full` at the fast corner | `make power-table`, [integration](doc/integration.rst) |
+| power | stated per mode | 205.1 mW (170.9 mA) in `func_full`, 137.0 mW in `func_slow`, 123.3 mW in shift at the typical corner, without the filler's capacitance; 251.8 mW in `func_full` at the fast corner | `make power-table`, [integration](doc/integration.rst) |
 | antenna | no miss | none in sign-off at either level; the stricter antenna deck, which counts a diode or driver only from the metal that joins it, reads no marker on either level's filled GDS, the top with the partitions merged (commit 6d2fe50's top had `u_quad3/cfg_drop_th[8]` at 320, run 39 three gate pins at 200.1 to 200.5) | sign-off `antenna`, `make antenna-strict`, [runs/31](runs/31_antenna_margin.rst) |
 | partition size | about 18,000 cells, `OFFSETS` 24 to 48 | 40,603 cells at `OFFSETS` = 24 | synthesis |
 | outline | about 1.4:1, 52% starting utilization | 3625.92 x 2590.56 um (1.400:1), 9,393,163 um2; partition 874.08 x 2218.86 um, 51.98% at the start, 73.5% final | floorplan generators, [runs/14](runs/14_partition_utilization.rst) |
