@@ -537,7 +537,7 @@ nearest that mean added to an input budget and taken off an output budget.
 The arrivals, counted from the clock's port over the flat chip with the
 filler, are below.
 
-.. list-table:: Reference arrivals in ns, early and late, over the flat chip with the filler (the chip SDC of run 38)
+.. list-table:: Reference arrivals in ns, early and late, over the flat chip with the filler (the chip SDC of run 40)
    :header-rows: 1
 
    * - mode
@@ -547,32 +547,32 @@ filler, are below.
      - fast
    * - ``func_full``
      - ``clk_chan``
-     - 3.617, 4.009
-     - 2.361, 2.618
-     - 1.641, 1.821
+     - 3.537, 3.921
+     - 2.296, 2.546
+     - 1.587, 1.762
    * - ``func_full``, ``func_slow``
      - ``hclk``
-     - 2.019, 2.232
-     - 1.264, 1.398
-     - 0.829, 0.917
+     - 2.072, 2.291
+     - 1.293, 1.429
+     - 0.860, 0.951
    * - ``func_slow``
      - ``clk_chan``
-     - 3.603, 3.996
-     - 2.352, 2.610
-     - 1.634, 1.814
+     - 3.510, 3.895
+     - 2.282, 2.533
+     - 1.580, 1.755
    * - ``scan_shift``
      - ``scan_clk``
-     - 3.513, 3.891
-     - 2.302, 2.551
-     - 1.606, 1.782
+     - 3.392, 3.759
+     - 2.217, 2.458
+     - 1.545, 1.714
 
 The early arrival is added to a minimum input budget and taken off a
 minimum output budget, and the late one likewise for the maximum budgets.
 In shift at the slow corner, for example, ``scan_in`` may change no earlier
-than 0.4 + 3.513 ns after a rising ``scan_clk`` edge at the block's port and
-must be settled by 10 + 3.891 ns after it, and each ``scan_out`` bit is
-valid from 40 - 10 + 3.891 = 33.891 ns after the edge that launches it until
-3.513 ns after the next edge.
+than 0.4 + 3.392 ns after a rising ``scan_clk`` edge at the block's port and
+must be settled by 10 + 3.759 ns after it, and each ``scan_out`` bit is
+valid from 40 - 10 + 3.759 = 33.759 ns after the edge that launches it until
+3.392 ns after the next edge.
 
 A tester or the chip's scan logic that drives the block in shift must keep
 to these windows at the corner it runs. A window that holds at every
@@ -764,6 +764,16 @@ corner. Turn on your tool's recovery, removal and clock-gating checks, which
 an SDC cannot. ``make handoff`` times the handed netlists and SPEF with
 these files in every mode at the slow and fast corners, and checks the
 worst setup and hold against ``make flat-timing`` (``scripts/check_chip_sdc.py``).
+On run 40 they agree within 0.4 ps in every mode and corner but one:
+``func_full`` at the slow corner reads +0.072 ns of setup with these files
+where flat timing reads +0.119 ns, and the check fails. The path is
+``scan_in[1]`` into ``u_quad0``, a budget that counts from the mean
+``clk_chan`` arrival. Flat timing takes that budget from the reference
+register's clock pin and removes the clock reconvergence pessimism between
+that register and the capturing one (0.074 ns; the path reads +0.146 ns
+there), while a budget resolved to ns carries the reference register's late
+arrival with no common path to remove. The files are pessimistic by that
+much on such paths, never optimistic; this is open.
 The ``*.model.sdc`` files hold only the port budgets that each timing model
 was written from. They are not meant for timing the netlists.
 

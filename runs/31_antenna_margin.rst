@@ -151,7 +151,31 @@ from its gate protects it only as far as the route joins it low. Not
 mended: the step would need to count the diode that it placed for a gate as
 that gate's cover.
 
+Hand-off and power
+------------------
+
+``make power-table`` passed: 205.1 mW in ``func_full``, 137.0 mW in
+``func_slow`` and 123.3 mW in shift at the typical corner, 251.8 mW in
+``func_full`` at the fast corner, the top's sign-off power reproduced.
+
+``make handoff`` wrote every view; the timing models are within 25 ps of the
+layout at every port in 9 modes and corners, and the abstract check passed
+(all 2,464 feed points on a supply pin). **The chip SDC check failed** on
+one of 18 rows: in ``func_full`` at the slow corner the chip SDC reads
++0.072 ns of setup where ``make flat-timing`` reads +0.119 ns, 47 ps beyond
+its 2 ps limit; the other rows agree within 0.4 ps. The chip SDC's worst
+path is ``scan_in[1]`` into ``u_quad0/g_track[1].u_track/u_best_offset``,
+whose budget counts from the mean ``clk_chan`` arrival: flat timing takes it
+from the reference register's clock pin and removes 0.074 ns of clock
+reconvergence pessimism between that register and the capturing one (the
+path reads +0.146 ns there), while the chip SDC gives the budget in ns with
+the reference register's late arrival. In run 38 the worst path of both was
+an output, whose budget has no such common path, so the two agreed. Open.
+
 Not done
 --------
 
-``make handoff`` and ``make power-table`` on run 40's layouts were still running when this record was written.
+* The skew miss and the chip SDC's pessimism above are not mended.
+* Sign-off's ``lef`` check and the top's extra DRC rules (``tool:`` rows)
+  were not tried again on run 40.
+

@@ -358,7 +358,8 @@ area after placement or routing, without the macros.
      - partition from its ECO stage, top from synthesis, with the antenna
        rule checked 5% under the kit's in the ECO stage; partition SIGNOFF
        PASS, top SIGNOFF OPEN on TM2.c alone; stricter antenna deck clean
-       at both levels; flat ``clk_chan`` skew 0.768 ns over its 0.7 ns
+       at both levels; flat ``clk_chan`` skew 0.768 ns over its 0.7 ns;
+       the chip SDC 47 ps pessimistic against flat timing
      - +0.21 / +0.13
      - 0.00
      - +0.05 / +0.07

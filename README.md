@@ -32,7 +32,9 @@ only on TopMetal2's global density, which the chip owns (a `tool:` row in
 for lack of memory.
 `make measure` fails on one check: `clk_chan` spreads 0.768 ns over the flat
 chip at the slow corner, against its 0.7 ns skew limit (listed in
-`signoff/pending`). Release 1.1 has not been made.
+`signoff/pending`). `make handoff` writes every view and fails on one check:
+the chip SDC reads 47 ps less setup than flat timing in `func_full` at the
+slow corner, on the pessimistic side. Release 1.1 has not been made.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit 6cf07fa. A later
 change needs a reason from a sign-off report, a review finding or a failing
@@ -69,7 +71,7 @@ Setup at the slow corner, hold at the fast corner unless named.
 | nothing on TopMetal2, keep-out empty to TopMetal1 | required | no TopMetal2 shape in either GDS; keep-out empty on 14 drawn layers | `make layout-checks` |
 | coverage | 90% of lines and branches | partition 100% and 99.5%, top 99.1% and 98.6% | sign-off `coverage`, also in CI |
 | mutants | 85% and 70% | partition 93.3% and 100%, top 96.7% and 90% | sign-off `mutants`, [verification](doc/verification.rst) |
-| hand-off views | every view, models within 25 ps | run 38, not yet measured on run 40: every view written; timing models within 25 ps of the layout at every port in 9 modes and corners; abstract check PASS with all 2,464 feed points on a supply pin and the `OVERLAP` outline; chip SDC within 0.2 ps of flat timing in every mode at both corners | `make handoff` |
+| hand-off views | every view, models within 25 ps | every view written; timing models within 25 ps of the layout at every port in 9 modes and corners; abstract check PASS with all 2,464 feed points on a supply pin and the `OVERLAP` outline; chip SDC within 0.4 ps of flat timing in every mode and corner but `func_full` at the slow corner, **where it reads setup +0.072 ns against +0.119 ns flat, so `make handoff` fails** (open, below) | `make handoff` |
 
 ## Status
 
@@ -162,6 +164,15 @@ Open:
   run 39, built from an empty `build/`, and the top was built on its views
   from synthesis on; neither tree was measured in run 39. Not mended
   (`signoff/pending`).
+- The chip SDC against flat timing: `func_full` at the slow corner reads
+  +0.072 ns of setup with `lysithea_rww.func_full.slow.chip.sdc` where
+  `make flat-timing` reads +0.119 ns, beyond the check's 2 ps, so `make
+  handoff` fails. The path is `scan_in[1]` into `u_quad0`, whose budget
+  counts from the mean `clk_chan` arrival: flat timing takes it from the
+  reference register's pin and removes 0.074 ns of clock reconvergence
+  pessimism (+0.146 ns there), which a budget resolved to ns cannot carry.
+  The files are pessimistic on such paths, never optimistic. Run 38's worst
+  path was an output, where both agreed.
 - Repeated diodes: `gate_diodes.tcl` and `block_pin_diodes.tcl` leave each
   diode at its gate or pin for the legaliser, which in full rows puts many
   of them beyond the distance that a later call takes as cover, so each
