@@ -17,7 +17,7 @@ clone ([runs/26](runs/26_release_1_0.rst)). Since then the hand-off has been
 made fit for chip integration and both levels have been filled for density
 ([runs/27](runs/27_fill_and_handoff.rst)), two faults of the register bridge
 have been mended in the top's RTL, which gave the top a new layout
-([runs/28](runs/28_bridge_layout.rst)), and the top's ECO stage now holds
+([runs/28](runs/28_bridge_layout.rst)), the top's ECO stage now holds
 the rewrite request outputs to the flat chip's hold in shift
 ([runs/29](runs/29_shift_hold_reference.rst)), and every gate that a route
 from outside a level reaches now has an antenna diode beside it
@@ -180,7 +180,6 @@ Open:
   partition's ECO round, 306 partition-pin diodes at the top after the
   global-route repair, 21 to 25 in each of the top's ECO rounds). The
   stricter deck reads no marker, but the extra diodes add load and wire.
-
 - TopMetal2's global density (TM2.c) in the top's sign-off: the block
   leaves TopMetal2 to the chip's straps and fill, and sign-off's density
   deck cannot be told so (a `tool:` row in `signoff/pending`). Sign-off of
@@ -210,7 +209,7 @@ Open:
 - Sign-off's `lef` check of the abstract cannot finish on this machine
   (`tool:` row: std::bad_alloc while flattening the top's layout, held to
   32, 40 and 44 GB of the machine's 47); `scripts/check_abstract.py`
-  stands in. Not retried on run 38.
+  stands in. Not tried again on run 40.
 - Not timed: the block at the kit's process limits of wire resistance and
   capacitance, which the 1.0 hand-off's SPEF used (-0.473 ns of setup on the
   layouts of e29afc8); sign-off times ±12% of capacitance.
